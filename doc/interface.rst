@@ -1,0 +1,317 @@
+.. ============================================================================
+.. interface.rst: ports, registers and formats of both levels
+.. ============================================================================
+
+==========================================
+Landfall-CMC ports, registers and formats
+==========================================
+
+Landfall-CMC is built at two levels. The band partition ``cmc_band`` is
+hardened once and placed four times (``u_band0`` to ``u_band3``), and the
+chip ``cmc_chip`` holds the pad ring, the spine logic and four band
+instances. This document gives what is seen at the ports and registers of
+both levels. Numbers that verification needs are given here or in the
+specification, once. Bit 0 is the least significant bit, all multi-bit
+values are two's complement where they are called signed, and all
+arithmetic on phases is modulo 2\ :sup:`32` unless a width is stated.
+
+1 Band partition ports
+======================
+
+Every input of ``cmc_band`` is registered beside its pin, and every output
+comes straight from a register. The ports are listed in the following
+table.
+
+=========================  =====  ==========  =========================================================
+Port                       Dir    Clock       Meaning
+=========================  =====  ==========  =========================================================
+``core_clk``               in     .           core clock, 132.99 MHz
+``adc_clk``                in     .           sample clock of this band, 40.92 MHz
+``rst_n``                  in     async       chip reset, active low, asserted asynchronously
+``adc_i[1:0]``             in     adc_clk     in-phase sample, sign and magnitude
+``adc_q[1:0]``             in     adc_clk     quadrature sample, sign and magnitude
+``test_mode``              in     static      1 in ``scan_shift``, 0 in ``func``
+``scan_en``                in     core_clk    scan shift enable
+``scan_in[1:0]``           in     core_clk    scan chain inputs
+``scan_out[1:0]``          out    core_clk    scan chain outputs (0 until the chains are stitched)
+``epoch_strobe``           in     core_clk    one-cycle pulse that starts an epoch
+``epoch_number[7:0]``      in     core_clk    number of that epoch, 0 to 249, valid with the strobe
+``cfg_valid``              in     core_clk    register access request
+``cfg_write``              in     core_clk    1 write, 0 read
+``cfg_addr[9:0]``          in     core_clk    band register address (section 3)
+``cfg_wdata[31:0]``        in     core_clk    write data
+``cfg_ready``              out    core_clk    one-cycle pulse that completes the access
+``cfg_rdata[31:0]``        out    core_clk    read data, valid with ``cfg_ready``
+``cfg_error``              out    core_clk    access refused, valid with ``cfg_ready``
+``res_valid``              out    core_clk    one-cycle pulse, one result word
+``res_channel[3:0]``       out    core_clk    channel of the result
+``res_epoch[7:0]``         out    core_clk    epoch number of the result
+``res_sd[23:0]``           out    core_clk    second difference of carrier phase, signed, 2\ :sup:`-12` cycle
+``res_cmc[31:0]``          out    core_clk    code-minus-carrier, modulo 2\ :sup:`32`, 2\ :sup:`-12` cycle
+``res_depth[4:0]``         out    core_clk    history depth, 0 to 25
+``res_flags[4:0]``         out    core_clk    result flags (section 1.2)
+``soft_reset``             in     core_clk    holds the band in reset while 1
+``held``                   out    core_clk    the band is in reset in either of its domains
+=========================  =====  ==========  =========================================================
+
+1.1 Configuration port
+----------------------
+
+The spine raises ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` stable and keeps them stable until it sees ``cfg_ready``.
+The band answers with ``cfg_ready`` high for exactly one cycle, at most 8
+``core_clk`` cycles after the cycle in which ``cfg_valid`` rises, and with
+``cfg_rdata`` and ``cfg_error`` valid in that cycle. The spine drops
+``cfg_valid`` in the cycle after ``cfg_ready`` and raises it again no
+earlier than the cycle after that. An access to an address that the band
+does not implement, or to a channel register above ``CHANNELS - 1``, is
+answered with ``cfg_error`` = 1 and ``cfg_rdata`` = 0, and a write to it
+changes nothing. A write to a read-only register is answered with
+``cfg_error`` = 1. Reserved bits read as 0.
+
+1.2 Result port
+---------------
+
+For each epoch the band sends one result for every channel, enabled or
+not, in channel order 0 to ``CHANNELS - 1``. Consecutive results of one
+epoch are exactly 8 ``core_clk`` cycles apart. The flags are listed in the
+following table.
+
+=====  ==============  ===============================================================
+Bit    Name            Set when
+=====  ==============  ===============================================================
+0      enabled         the channel was enabled for the whole epoch
+1      sd_valid        enabled and ``res_depth`` is 3 or more
+2      carrier_lock    enabled and abs(IP) > 2 abs(QP) for this epoch's prompt correlators
+3      code_lock       enabled and abs(IP) + abs(QP) >= ``LOCK_THRESHOLD``
+4      loop_closed     the channel's ``LOOP_CLOSE`` bit was 1 for this epoch
+=====  ==============  ===============================================================
+
+When ``sd_valid`` is 0, ``res_sd`` is 0. When ``enabled`` is 0, ``res_sd``,
+``res_cmc`` and ``res_depth`` are 0.
+
+2 Chip ports
+============
+
+The chip has 52 signal pads, listed in the following table. Every input
+pad is a ``sg13g2_IOPadIn`` and every output pad a ``sg13g2_IOPadOut16mA``
+(``spi_miso`` uses ``sg13g2_IOPadOut30mA`` for the 10 pF board load).
+
+===================  =====  ========  =============  ======================================================
+Pad                  Dir    Edge      Clock          Meaning
+===================  =====  ========  =============  ======================================================
+``core_clk``         in     west      .              core clock, southwest corner
+``rst_n``            in     west      async          chip reset, southwest corner
+``test_mode``        in     west      static         scan mode select
+``scan_en``          in     west      core_clk       scan shift enable
+``scan_in[9:0]``     in     n/s/w     core_clk       ``[2b+1:2b]`` band b, ``[9:8]`` spine (west)
+``scan_out[9:0]``    out    n/s/w     core_clk       as ``scan_in``
+``adcN_clk``         in     n/s       .              sample clock of band N (N = 0 to 3)
+``adcN_i[1:0]``      in     n/s       adcN_clk       in-phase samples of band N
+``adcN_q[1:0]``      in     n/s       adcN_clk       quadrature samples of band N
+``spi_sck``          in     east      .              SPI clock, mode 0, at most 25 MHz
+``spi_cs_n``         in     east      async          SPI chip select, active low
+``spi_mosi``         in     east      spi_sck        SPI data in, sampled on the rising edge
+``spi_miso``         out    east      spi_sck        SPI data out, launched on the falling edge
+``alarm[3:0]``       out    east      core_clk       registered alarm pins (section 6)
+===================  =====  ========  =============  ======================================================
+
+Bands 0 and 1 have their pads on the north edge and bands 2 and 3 on the
+south edge. ``spi_miso`` is driven 0 while ``spi_cs_n`` is high.
+
+3 Band registers
+================
+
+Band registers are 32 bits wide and addressed by word. Addresses with
+``cfg_addr[9:8]`` = 0 are band-wide, and addresses with ``cfg_addr[9:8]``
+= 1 hold channel ``cfg_addr[7:4]`` at register ``cfg_addr[3:0]``. The
+band-wide registers are listed in the following table.
+
+=======  ===================  ====  ============  ======================================================
+Addr     Name                 Acc   Reset         Content
+=======  ===================  ====  ============  ======================================================
+0x000    ``BAND_INFO``        ro    .             [3:0] ``CHANNELS``, [15:8] version 0x01
+0x001    ``IF_WORD``          rw    0             nominal carrier word, 2\ :sup:`-32` cycle per sample
+0x002    ``CHIP_WORD``        rw    0             nominal code word, 2\ :sup:`-32` chip per sample
+0x003    ``CODE_RATIO``       rw    0             [15:0] carrier cycles per chip (1540, 1200, 115, 118)
+0x004    ``PLL_GAIN``         rw    0             [15:0] proportional gain, [31:16] integral gain, unsigned
+0x005    ``DLL_GAIN``         rw    0             [15:0] proportional gain, [31:16] integral gain, unsigned
+0x006    ``G1_TAPS``          rw    0             [26:0] feedback taps of register G1
+0x007    ``G1_INIT``          rw    0             [26:0] start state of G1
+0x008    ``G1_OUTPUT``        rw    0             [26:0] output taps of G1
+0x009    ``G1_LENGTH``        rw    0             [13:0] chips after which G1 returns to its start state
+0x00A    ``G2_TAPS``          rw    0             [26:0] feedback taps of register G2
+0x00B    ``CODE_LENGTH``      rw    0             [13:0] code length in chips
+0x00C    ``CHANNEL_ENABLE``   rw    0             [CHANNELS-1:0] channel enables
+0x00D    ``LOOP_CLOSE``       rw    0             [CHANNELS-1:0] 1: the loop engine steers the channel
+0x00E    ``LOCK_THRESHOLD``   rw    0             [19:0] prompt envelope threshold of ``code_lock``
+0x00F    ``LATCH_COUNT``      ro    0             sample count latched for the last processed epoch
+=======  ===================  ====  ============  ======================================================
+
+The channel registers are listed in the following table.
+
+=======  ===================  ====  ============  ======================================================
+Offset   Name                 Acc   Reset         Content
+=======  ===================  ====  ============  ======================================================
+0x0      ``CARRIER_WORD``     rw    0             carrier NCO word, 2\ :sup:`-32` cycle per sample
+0x1      ``CODE_WORD``        rw    0             code NCO word, 2\ :sup:`-32` chip per sample
+0x2      ``G2_INIT``          rw    0             [26:0] start state of G2 for this channel
+0x3      ``G2_OUTPUT``        rw    0             [26:0] output taps of G2 for this channel
+=======  ===================  ====  ============  ======================================================
+
+A write to ``CARRIER_WORD`` or ``CODE_WORD`` sets the word that the
+channel's NCO uses and clears that loop's integral state, so the word is
+the loop's new base. A read returns the word in use, as last updated by
+the loop engine or by a write. When a write and the loop engine's update
+of the same word fall in one cycle, the write wins and that update is
+lost. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
+channel's ``G2_INIT`` and ``G2_OUTPUT``) is read by the sample domain
+without a handshake. It must be written only while the channels that use
+it are disabled.
+
+A channel is restarted by clearing its enable bit and setting it again in
+a later write. While a channel is disabled its sample-domain logic is
+clock-gated and its history depth is 0. On enable it starts from code
+chip 0 with zero NCO phases, zero correlators and its loop's integral
+state cleared.
+
+4 Band data formats
+===================
+
+4.1 Dump buffer
+---------------
+
+The dump buffer is a 256 x 32 two-port SRAM in two banks of 128 words.
+Bank 0 is written first after reset, and the banks alternate from epoch
+to epoch. The layout of a bank is given in the following table.
+
+===================  =====================================================
+Word                 Content
+===================  =====================================================
+0                    header, the sample count latched at the epoch edge
+1 + 8k + 0           IE of channel k, 20 bits sign-extended
+1 + 8k + 1           QE
+1 + 8k + 2           IP
+1 + 8k + 3           QP
+1 + 8k + 4           IL
+1 + 8k + 5           QL
+1 + 8k + 6           carrier phase: [31:12] whole cycles modulo 2\ :sup:`20`, [11:0] fraction
+1 + 8k + 7           code phase: [31:12] whole chips modulo 2\ :sup:`20`, [11:0] fraction
+===================  =====================================================
+
+4.2 Phase history
+-----------------
+
+The phase history is a 256 x 64 single-port SRAM. Epoch e of channel k is
+kept at address 10 x (e mod 25) + k, as {relative carrier phase [63:32],
+code-minus-carrier [31:0]}, both in 2\ :sup:`-12` cycle.
+
+5 Chip registers
+================
+
+5.1 SPI frames
+--------------
+
+The SPI port works in mode 0 (clock idle low, MOSI sampled on the rising
+edge of ``spi_sck``, MISO launched on the falling edge), most significant
+bit first. A frame starts with ``spi_cs_n`` falling, at least half an SCK
+period before the first rising edge, and ends with ``spi_cs_n`` rising at
+least half an SCK period after the last falling edge. ``spi_cs_n`` stays
+high for at least one SCK period (40 ns at 25 MHz) between frames. The
+frame formats are given in the following table.
+
+========  ======================================================================  ==========
+Frame     Bits on MOSI, then MISO                                                 SCK edges
+========  ======================================================================  ==========
+write     command (bit 15 = 0, bits 14:0 address), 32 data bits on MOSI           48
+read      command (bit 15 = 1, bits 14:0 address), 8 idle clocks, 32 data on MISO 56
+========  ======================================================================  ==========
+
+A frame with fewer SCK edges than its format is discarded and makes no
+access. Extra edges after a complete frame are ignored, and MISO is then 0.
+Each complete frame makes exactly one access. A read whose data has not
+returned to the SPI logic by the falling edge after the 24th rising edge
+returns 0xFFFFFFFF and sets ``STATUS.late_read``.
+
+5.2 Address map
+---------------
+
+The 15-bit SPI address space is decoded as in the following table.
+
+=================  =====================================================
+Address            Target
+=================  =====================================================
+0x0000 to 0x003F   chip registers (section 5.3)
+0x4000 + 0x400 b   band b register space, band address = address [9:0]
++ (0 to 0x3FF)
+other              refused: read data 0, ``STATUS.access_error`` set
+=================  =====================================================
+
+An access to band b while its ``held`` status is 1, or in the cycle in
+which the spine sees ``held`` rise, is answered by ``chip_regs`` itself
+with read data 0 and ``STATUS.access_error`` set, and the band's port sees
+no request. An access that starts in the first cycle after ``held`` falls
+is passed to the band. An access refused by the band (``cfg_error``) also
+sets ``STATUS.access_error``.
+
+5.3 Chip registers
+------------------
+
+The chip registers are listed in the following table.
+
+=======  ====================  ====  ==========  ==========================================================
+Addr     Name                  Acc   Reset       Content
+=======  ====================  ====  ==========  ==========================================================
+0x00     ``CHIP_ID``           ro    .           0x434D4301
+0x01     ``CONTROL``           rw    0           [0] evaluation enable
+0x02     ``EPOCH_PERIOD``      rw    132990      [23:0] epoch period in core cycles, at least 2048
+0x03     ``SOFT_RESET``        rw    0           [3:0] band soft resets, 1 holds the band
+0x04     ``STATUS``            ro/  0           [3:0] held, [8] access_error (w1c), [9] late_read (w1c),
+                               w1c               [10] log_overflow (w1c)
+0x05     ``EPOCH_COUNT``       ro    0           [7:0] number of the last epoch strobe
+0x06     ``CMC_DEPTH``         rw    10          [4:0] N, epochs back for the code-minus-carrier test, 1 to 24
+0x07     ``CMC_THRESHOLD``     rw    0xFFFF      [15:0] code-minus-carrier change threshold, 2\ :sup:`-8` cycle
+0x08     ``SD_THRESHOLD``      rw    0xFFFF      [15:0] corrected second difference threshold, 2\ :sup:`-12` cycle
+0x09     ``XB_THRESHOLD``      rw    0xFFFF      [15:0] cross-band difference threshold, 2\ :sup:`-12` cycle
+0x0A     ``LOG_COUNT``         ro    0           [8:0] records held in the alarm log
+0x0B     ``LOG_DATA``          ro    0           oldest alarm record; the read removes it (0 when empty)
+0x0C     ``ALARM``             ro    0           [3:0] value of the alarm pins
+0x10+b   ``BAND_SCALE[b]``     rw    16384       [15:0] band b frequency ratio to L1, unsigned, 2\ :sup:`-14`
+0x20+k   ``SLOT_CONFIG[k]``    rw    0           slot k = 0 to 9: [3:0] bands that track it, [9:4] pairs tested
+=======  ====================  ====  ==========  ==========================================================
+
+A write of 0 or of a value above 24 to ``CMC_DEPTH`` is stored as 1 or 24.
+A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. The pair bits of
+``SLOT_CONFIG`` are, from bit 4 up, the band pairs (0,1), (0,2), (0,3),
+(1,2), (1,3) and (2,3).
+
+6 Alarm records and pins
+========================
+
+An alarm record is 32 bits, laid out as in the following table.
+
+========  ==========================================================
+Bits      Field
+========  ==========================================================
+31:24     epoch number
+23:20     slot (15 for a record that concerns no slot)
+19:18     type: 0 phase jump, 1 cross-band, 2 code-minus-carrier, 3 evaluation incomplete
+17:15     source: the band for types 0 and 2, the pair index for type 1, 0 for type 3
+14:0      tested value, saturated to 15 bits signed, in the unit of its threshold
+========  ==========================================================
+
+The alarm log holds 256 records in arrival order. A record that arrives
+while 256 are held is dropped and sets ``STATUS.log_overflow``. A log
+write and an SPI read of ``LOG_DATA`` in the same cycle are both served,
+the write first. The alarm pins are updated once per epoch, after the last
+slot of the epoch is evaluated, as in the following table, and hold their
+value until the next update.
+
+=======  ==========================================================
+Pin      Set for an epoch in which
+=======  ==========================================================
+0        a corrected second difference exceeded ``SD_THRESHOLD``
+1        a cross-band difference exceeded ``XB_THRESHOLD``
+2        a code-minus-carrier change exceeded ``CMC_THRESHOLD``
+3        the evaluation was incomplete (timeout or phase test unavailable)
+=======  ==========================================================

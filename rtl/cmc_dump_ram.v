@@ -1,0 +1,61 @@
+// ============================================================================
+// cmc_dump_ram.v: dump buffer, 256 x 32 two-port SRAM
+// ============================================================================
+
+module cmc_dump_ram (
+    input  wire        test_mode,
+
+    input  wire        wr_clk,
+    input  wire        wr_en,
+    input  wire [7:0]  wr_addr,
+    input  wire [31:0] wr_data,
+
+    input  wire        rd_clk,
+    input  wire        rd_en,
+    input  wire [7:0]  rd_addr,
+    output wire [31:0] rd_data
+);
+
+    // Memory is disabled in scan shift
+    wire write_enable = wr_en & ~test_mode;
+    wire read_enable  = rd_en & ~test_mode;
+
+    // Port A writes on the sample clock, port B reads on the core clock
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+        .A_CLK       (wr_clk),
+        .A_MEN       (write_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (1'b0),
+        .A_ADDR      (wr_addr),
+        .A_DIN       (wr_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0),
+        .B_CLK       (rd_clk),
+        .B_MEN       (read_enable),
+        .B_WEN       (1'b0),
+        .B_REN       (read_enable),
+        .B_ADDR      (rd_addr),
+        .B_DIN       (32'd0),
+        .B_DLY       (1'b1),
+        .B_DOUT      (rd_data),
+        .B_BM        (32'd0),
+        .B_BIST_CLK  (1'b0),
+        .B_BIST_EN   (1'b0),
+        .B_BIST_MEN  (1'b0),
+        .B_BIST_WEN  (1'b0),
+        .B_BIST_REN  (1'b0),
+        .B_BIST_ADDR (8'd0),
+        .B_BIST_DIN  (32'd0),
+        .B_BIST_BM   (32'd0)
+    );
+
+endmodule
