@@ -220,16 +220,19 @@ least half an SCK period after the last falling edge. ``spi_cs_n`` stays
 high for at least one SCK period (40 ns at 25 MHz) between frames. The
 frame formats are given in the following table.
 
-========  ======================================================================  ==========
-Frame     Bits on MOSI, then MISO                                                 SCK edges
-========  ======================================================================  ==========
-write     command (bit 15 = 0, bits 14:0 address), 32 data bits on MOSI           48
-read      command (bit 15 = 1, bits 14:0 address), 8 idle clocks, 32 data on MISO 56
-========  ======================================================================  ==========
+========  ========================================================================  ==========
+Frame     Bits on MOSI, then MISO                                                   SCK edges
+========  ========================================================================  ==========
+write     command (bit 15 = 0, bits 14:0 address), 32 data bits on MOSI             48
+read      command (bit 15 = 1, bits 14:0 address), 8 idle clocks, 32 data on MISO   56
+========  ========================================================================  ==========
 
-A frame with fewer SCK edges than its format is discarded and makes no
-access. Extra edges after a complete frame are ignored, and MISO is then 0.
-Each complete frame makes exactly one access. A read whose data has not
+A read is issued at the 16th rising edge of its frame, and a write at the
+48th. A write frame with fewer than 48 rising edges, and a frame with
+fewer than 16, are discarded and make no access. A read frame cut short
+after its 16th rising edge has made its access, and its data is lost.
+Extra edges after a complete frame are ignored, and MISO is then 0. Each
+complete frame makes exactly one access. A read whose data has not
 returned to the SPI logic by the falling edge after the 24th rising edge
 returns 0xFFFFFFFF and sets ``STATUS.late_read``.
 
@@ -266,7 +269,7 @@ Addr     Name                  Acc   Reset       Content
 0x01     ``CONTROL``           rw    0           [0] evaluation enable
 0x02     ``EPOCH_PERIOD``      rw    132990      [23:0] epoch period in core cycles, at least 2048
 0x03     ``SOFT_RESET``        rw    0           [3:0] band soft resets, 1 holds the band
-0x04     ``STATUS``            ro/  0           [3:0] held, [8] access_error (w1c), [9] late_read (w1c),
+0x04     ``STATUS``            ro/   0           [3:0] held, [8] access_error (w1c), [9] late_read (w1c),
                                w1c               [10] log_overflow (w1c)
 0x05     ``EPOCH_COUNT``       ro    0           [7:0] number of the last epoch strobe
 0x06     ``CMC_DEPTH``         rw    10          [4:0] N, epochs back for the code-minus-carrier test, 1 to 24

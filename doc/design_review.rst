@@ -1,0 +1,206 @@
+.. ============================================================================
+.. design_review.rst: faults found in the plan, and their fixes
+.. ============================================================================
+
+===========================
+Landfall-CMC design review
+===========================
+
+The plan of Landfall-CMC was reviewed before design work began, and a
+second review of the plan followed. Each review worked concrete cases
+through the plan (area and pin counts, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards)
+and kept only faults that a failing case could show. Every fault below
+was fixed in the plan, and the fix stands in the Landfall-CMC
+specification. Sections cited are those of that specification unless
+another document is named.
+
+The last column names the bench run, assertion or project script that
+covers each case. It says where the case is tested, not that the test
+has passed. Results are kept in runs/.
+
+1 First review
+==============
+
+The first review found the cases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The SPI frame logic was released by a synchronizer clocked by
+       ``spi_sck``. SCK runs only inside frames, so the first two rising
+       edges of the first frame after ``rst_n`` only clocked the
+       synchronizer. Two command bits were lost and the frame was
+       misdecoded.
+     - The frame logic is reset asynchronously and released by the
+       falling ``spi_cs_n``, and the release is timed as recovery against
+       ``spi_sck`` (section 3.1, refined by S5).
+     - Chip run ``spi_frames`` (write and read in the first frame after
+       ``rst_n`` and after a frame cut short). Recovery check of the
+       sign-off timing.
+   * - R2
+     - serious
+     - A stopped sample clock asserted no reset. The spine waited out its
+       timeout every epoch and divided by a zero channel count. On restart
+       an odd number of pending epoch toggles latched the band 0.4 ms off
+       the epoch grid, with stale history behind it.
+     - A clock-activity detector in each band holds the band in reset
+       while its sample clock is absent and reports it as ``held``. A band
+       with no valid channel takes no part in the clock term (sections 3.1
+       and 5.2).
+     - Chip run ``clock_stop``. Band run ``resets`` (stopped ``adc_clk``).
+   * - R3
+     - serious
+     - An 8-bit binary epoch number addressed the 25-slot histories by
+       epoch modulo 25. Because 256 is not a multiple of 25, epoch 256
+       reused slot 0 after six epochs and gave a false second difference
+       every 256 ms.
+     - The epoch number counts modulo 250 (section 1.3).
+     - Band run ``wrap`` (more than 300 epochs).
+   * - R4
+     - serious
+     - A band held in soft reset could not answer a configuration access,
+       because its port registers were in reset. The access never
+       completed and the SPI read returned stale data. The spine also
+       treated the band as active about four cycles before it left reset.
+     - ``chip_regs`` answers an access to a held band itself with an
+       error, and uses ``held``, formed from the band's synchronized
+       resets, for addressing and evaluation (section 3.2, and
+       Landfall-CMC ports, registers and formats, section 5.2).
+     - Chip run ``held_access``.
+   * - R5
+     - serious
+     - ``spi_cs_n`` high also reset the SPI frame flip-flops in
+       ``scan_shift``, so the spine chain through them shifted out a
+       constant 0.
+     - In ``scan_shift`` only ``rst_n`` resets anything. The soft,
+       clock-activity and ``spi_cs_n`` resets are gated off by
+       ``test_mode`` (sections 3.1 and 12).
+     - Scan shift simulation through every chain, with ``spi_cs_n`` held
+       high.
+   * - R6
+     - serious
+     - The epoch latch lands on the first sample edge after a
+       synchronizer, so it wanders by one sample between epochs. Phases
+       taken relative to the nominal rates by epoch index stepped
+       code-minus-carrier by 0.025 chip (7.3 m at L1) at each slip and put
+       about 0.1 cycle of jitter into the second difference.
+     - The band latches a free-running sample count with the phases, and
+       the nominal phases are formed from the latched count (sections 4.3
+       and 4.5).
+     - Band run ``slip``.
+   * - R7
+     - serious
+     - The histories have no reset. The first epochs after a reset read
+       unwritten words, which fed the clock term, raised false alarms and
+       drove X onto ``alarm[3:0]``.
+     - A history depth for each channel, saturating at 25, travels with
+       every result, and a value is used only once the depth covers the
+       epochs that it reads (sections 4.5 and 5.1).
+     - Band runs ``resets`` and ``restart``. Chip run ``after_reset``.
+       Four-state simulation.
+   * - R8
+     - serious
+     - A mean clock term spread one satellite's jump over its band. A
+       0.8-cycle jump among 8 channels moved the other seven by 0.1 cycle
+       and flagged them all at a sub-cycle threshold.
+     - The clock term is the median of the band's valid second
+       differences (section 5.2).
+     - Chip run ``median``.
+   * - R9
+     - serious
+     - The code-minus-carrier change needed two reads of single-port
+       history B per slot, which the six-cycle path from history read to
+       alarm flag could not hold.
+     - The change is read and tested as each band result arrives, in the
+       collect step, so each history is read once per slot on its way to
+       a flag (sections 5.1 and 5.4).
+     - RTL assertion that each history read reaches its flag within 6
+       core cycles, exercised by the chip bench. Flat timing.
+   * - R10
+     - serious
+     - With the test clock multiplexer at the partition's outer edge, the
+       ``core_clk`` path to the sample-domain flip-flops in
+       ``scan_shift`` was about 0.5 ns longer than to the core-domain
+       ones. Chip-wide core skew in that mode exceeded 0.7 ns.
+     - The multiplexer sits at the root of the sample tree near the
+       partition's centre, with its ``core_clk`` branch length-matched
+       (sections 2.2 and 9).
+     - Skew script on the routed chip in ``func`` and ``scan_shift``.
+   * - R11
+     - minor
+     - The plan gave 0.85 ns of SRAM input hold, but data and mask pins
+       need 1.06 ns at the slow corner, which takes two delay cells per
+       written data pin.
+     - Figures corrected, and masks tied to write every bit where whole
+       words are written (sections 6 and 11.4).
+     - Hold-buffer area report per level at both corners.
+
+2 Second review
+===============
+
+The second review found the cases in the following table. Each fix was
+taken into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The 32-bit sample count wraps every 105 s. Nominal phases formed as
+       word times count jumped at the wrap and raised false
+       code-minus-carrier alarms on every channel.
+     - The nominal phases accumulate the word times the count step
+       modulo 2\ :sup:`32` (section 4.5).
+     - Unit testbench of the phase monitor across the count wrap
+       (tests/unit/phase_monitor_wrap_tb.sv), because the wrap takes 105 s
+       of samples.
+   * - S2
+     - serious
+     - With one or two valid channels the median removed or misplaced a
+       jump.
+     - Below three valid lanes a band takes the clock term of the
+       lowest-numbered band with at least three. With none, the phase test
+       is unavailable and a type 3 record is raised. An even count takes
+       the mean of the two middle values, rounded toward minus infinity
+       (section 5.2).
+     - Chip run ``median``.
+   * - S3
+     - serious
+     - Raising ``spi_cs_n`` cleared the frame toggle and the held command
+       and data before the core had taken them. The write was lost, and a
+       second request was created.
+     - ``spi_cs_n`` resets only the bit counter and shift state. The
+       toggles and the held command and data are reset by ``rst_n`` alone
+       (section 3.1).
+     - Chip run ``spi_frames``.
+   * - S4
+     - serious
+     - The code-minus-carrier test started at depth N and read a stale
+       slot.
+     - The test starts at depth N + 1, with N limited to 1 to 24
+       (section 5.1, and Landfall-CMC ports, registers and formats,
+       section 5.3).
+     - Chip run ``cmc_depth``.
+   * - S5
+     - serious
+     - Releasing ``rst_n`` during an SPI frame started the decoder in
+       mid-frame, and the rest of the frame could write a register.
+     - The frame logic is armed only after ``spi_cs_n`` has been seen high
+       after ``rst_n`` (section 3.1).
+     - Chip run ``spi_frames`` (``rst_n`` released at every bit of a
+       frame).
