@@ -6,6 +6,6 @@
 `define CMC_DEFINES_VH
 
 // Channels per band, set after the first synthesis
-`define CMC_CHANNELS 8
+`define CMC_CHANNELS 6
 
 `endif
