@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile: synthesis, layout and checks of every level
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+# build is a link into a cache folder that a fresh machine may lack
+BUILD_REAL := $(shell mkdir -p "$$(readlink -f $(BUILD))" && readlink -f $(BUILD))
+
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STDCELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Layout stages in order, as the layout flow names its saved databases
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+          3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# Databases written out as DEF for sign-off, checks and pictures
+DEF_STAGES := 2_floorplan 3_3_place_gp 3_place
+
+.PHONY: all ci FORCE
+all:
+
+include tools/tools.mk
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(1) stamp, $(2) inputs: the stamp is rewritten only when the inputs' content changes
+define content_stamp
+mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(1) level: the stage=file,file arguments of flow/scripts/restart.tcl
+define stage_inputs
+$(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip \
+  $(if $(filter 1_synth,$(stage)),$($(1)_RESULTS)/1_2_yosys.v $($(1)_RESULTS)/1_2_yosys.sdc) \
+  $($(1)_STAGE_FILES_$(stage)))))
+endef
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) target database
+define LAYOUT_RUN
+MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) WORK_HOME=$($(1)_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
+  -o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc \
+  $($(1)_RESULTS)/$(2).odb > $(BUILD)/$(1)/layout.log 2>&1
+endef
+
+# $(1) level, $(2) last stage: copy the netlist in, restart where inputs changed, run, stamp
+define layout_to
+	@mkdir -p $$($(1)_RESULTS)
+	@cmp -s $(BUILD)/$(1)/synth/netlist.v $$($(1)_RESULTS)/1_2_yosys.v \
+	  || cp $(BUILD)/$(1)/synth/netlist.v $$($(1)_RESULTS)/1_2_yosys.v
+	@cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc \
+	  || cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	@tclsh flow/scripts/restart.tcl check $$($(1)_RESULTS) $(BUILD)/$(1)/stamps $$($(1)_CONFIG) \
+	  $$(call stage_inputs,$(1))
+	@$$(call LAYOUT_RUN,$(1),$(2)); status=$$$$?; \
+	  tclsh flow/scripts/restart.tcl commit $$($(1)_RESULTS) $(BUILD)/$(1)/stamps $$($(1)_CONFIG) \
+	    $$(call stage_inputs,$(1)); \
+	  if [ $$$$status -ne 0 ]; then tail -40 $(BUILD)/$(1)/layout.log; exit 1; fi
+	@for stage in $(DEF_STAGES); do \
+	  if [ -f $$($(1)_RESULTS)/$$$$stage.odb ] && \
+	     [ $$($(1)_RESULTS)/$$$$stage.odb -nt $(BUILD)/$(1)/def/$$$$stage.def ]; then \
+	    mkdir -p $(BUILD)/$(1)/def; \
+	    DEF_ODB=$$($(1)_RESULTS)/$$$$stage.odb DEF_OUT=$(abspath $(BUILD)/$(1)/def)/$$$$stage.def \
+	      $$(call PNR_RUN,flow/scripts/write_def.tcl,$(BUILD)/$(1)/def/$$$$stage.log) || exit 1; \
+	  fi; \
+	done
+endef
+
+# $(1) level, $(2) stage whose DEF is checked against the level's floorplan targets
+define FLOORPLAN_CHECK
+CHECK_DEF=$(BUILD)/$(1)/def/$(2).def CHECK_TARGETS=$($(1)_CHECK_TARGETS) \
+CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $($(1)_LEFS)" CHECK_CONFIG=$($(1)_CONFIG) \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Targets of one level
+# ----------------------------------------------------------------------------
+
+define level_flow
+LEVELS += $(1)
+$(1)_WORK    := $(abspath $(BUILD)/$(1)/orfs)
+$(1)_RESULTS := $$($(1)_WORK)/results/ihp-sg13g2/$(1)/base
+$(1)_VIEWS   ?= $(BUILD)/$(1)/views
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
+
+$(BUILD)/$(1)/synth/inputs.md5: FORCE
+	@$$(call content_stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.md5
+	@mkdir -p $$(@D)
+	$$(call SYNTH_RUN,$(1))
+	@grep -m1 -E "^ +[0-9]+ +[0-9.]+ +cells" $(BUILD)/$(1)/synth/cells.txt
+
+$(1)-synth: $(BUILD)/$(1)/synth/netlist.v
+
+$(1)-floorplan: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),2_floorplan)
+
+$(1)-place: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),3_place)
+
+$(1)-picture: $(1)-place
+	PICTURE_DEF=$(BUILD)/$(1)/def/3_place.def PICTURE_PNG=$(BUILD)/$(1)/picture.png \
+	PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $$($(1)_LEFS)" PICTURE_SIZE=800 \
+	openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+$(1)-check: $(1)-place
+	$$(call FLOORPLAN_CHECK,$(1),3_place)
+
+# Slow-corner timing of the placed level in each sign-off mode
+$(1)-timing: $(1)-place
+	@for mode in $$($(1)_MODES); do \
+	  SIGNOFF_MODE=$$$$mode REPORT_ODB=$$($(1)_RESULTS)/3_place.odb REPORT_SDC=$$($(1)_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)" \
+	  $$(call PNR_RUN,flow/scripts/report_placed.tcl,$(BUILD)/$(1)/timing_$$$$mode.txt) || exit 1; \
+	  grep -E "^mode|^tns|^wns" $(BUILD)/$(1)/timing_$$$$mode.txt; \
+	done
+
+# Abstract and timing views of the placed level, one corner a session
+$(1)-views: $(1)-place
+	@mkdir -p $$($(1)_VIEWS)
+	@for corner in slow fast typ; do \
+	  case $$$$corner in \
+	    slow) libs="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)";; \
+	    fast) libs="$(STDCELL_FAST_LIB) $$($(1)_FAST_LIBS)";; \
+	    typ)  libs="$(STDCELL_TYP_LIB) $$($(1)_TYP_LIBS)";; \
+	  esac; \
+	  lef=; [ $$$$corner = slow ] && lef=$$($(1)_VIEWS)/$(1).lef; \
+	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/3_place.odb VIEW_SDC=$$($(1)_SDC) \
+	  VIEW_NAME=$(1)_$$$$corner VIEW_LIB=$$($(1)_VIEWS)/$(1)_$$$$corner.lib VIEW_LEF=$$$$lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(call PNR_RUN,flow/scripts/write_views.tcl,$$($(1)_VIEWS)/$$$$corner.log) || exit 1; \
+	done
+	@ls $$($(1)_VIEWS)
+
+# The check must fail on a DEF that tests/cases/check_floorplan_bad.sed has spoiled
+$(1)-check-bad: $(1)-place
+	sed -f tests/cases/check_floorplan_bad.sed $(BUILD)/$(1)/def/3_place.def > $(BUILD)/$(1)/def/bad.def
+	@if $$(call FLOORPLAN_CHECK,$(1),bad) > $(BUILD)/$(1)/check_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad input"; exit 1; fi
+	@grep "^check:.*FAIL" $(BUILD)/$(1)/check_bad.log
+
+$(1)-early: $(1)-place
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/def/3_place.def
+
+# A level that CI does not place is held to its constraints on the synthesized netlist
+$(1)-early-synth: $(BUILD)/$(1)/synth/netlist.v
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/synth/netlist.v
+
+$(1)_BENCH_CHECKS ?= lock,design,bench
+$(1)-bench:
+	signoff run signoff/$(1).toml --only $$($(1)_BENCH_CHECKS)
+
+# CI: the flow through placement, held to its gate checks
+$(1)-gate: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),3_place)
+	@GATE_ODB=$$($(1)_RESULTS)/3_place.odb GATE_SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  GATE_LIBS="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)" \
+	  $$(call PNR_RUN,flow/scripts/gate_checks.tcl,$(BUILD)/$(1)/gate.log); \
+	  status=$$$$?; grep "^gate:" $(BUILD)/$(1)/gate.log; [ $$$$status -eq 0 ] || exit 1
+	@! grep -E "not found|does nothing" $(BUILD)/$(1)/gate.log \
+	  || { echo "gate: constraints that match nothing"; exit 1; }
+
+# Equivalence of the CI flow's last netlist with the RTL, scan held off
+$(1)-equiv: $(1)-gate
+	@rm -rf $(BUILD_REAL)/$(1)/equiv && mkdir -p $(BUILD_REAL)/$(1)/equiv/in
+	@$$(call EQUIV_REFERENCE,$(1),$(BUILD_REAL)/$(1)/equiv)
+	@NETLIST_ODB=$$($(1)_RESULTS)/3_place.odb NETLIST_OUT=$(BUILD_REAL)/$(1)/equiv/in/netlist.v \
+	  NETLIST_DROP_PORTS="$$(addsuffix *,$$($(1)_SCAN_OUTPUTS))" \
+	  $$(call PNR_RUN,flow/scripts/write_netlist.tcl,$(BUILD_REAL)/$(1)/equiv/netlist.log)
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD_REAL)/$(1)/equiv/in/stages
+	@$$(call EQUIV_JOB,$(1),$(BUILD_REAL)/$(1)/equiv)
+	@$$(call EQUIV_RUN,$(1),$(BUILD_REAL)/$(1)/equiv)
+
+$(1)-ci: $(1)-gate $(1)-equiv
+	$$(call FLOORPLAN_CHECK,$(1),3_place)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/def/3_place.def
+
+all: $(1)-place $(1)-picture $(1)-check
+endef
+
+include $(wildcard flow/*/level.mk)
+
+# Each level adds its CI targets to CI_TARGETS
+ci: $(CI_TARGETS)
+
+FORCE:

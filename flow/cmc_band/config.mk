@@ -1,0 +1,78 @@
+# ============================================================================
+# config.mk: layout settings of the band partition
+# ============================================================================
+
+CMC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DUMP_RAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+HIST_RAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = cmc_band
+export DESIGN_NICKNAME = cmc_band
+export PLATFORM        = ihp-sg13g2
+export SDC_FILE        = $(CMC_ROOT)/flow/cmc_band/cmc_band.sdc
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(DUMP_RAM).lef $(SRAM_DIR)/lef/$(HIST_RAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(DUMP_RAM).gds $(SRAM_DIR)/gds/$(HIST_RAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DUMP_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(HIST_RAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DUMP_RAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(HIST_RAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(DUMP_RAM)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(HIST_RAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dlh* sg13g2_ebufn* sg13g2_einvn*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the specification's 52% utilization, as flow/cmc_band/README.rst derives it
+export PRE_FLOORPLAN_TCL   = $(CMC_ROOT)/flow/scripts/outline.tcl
+export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_ALLOWANCE   = 0.15
+export OUTLINE_ASPECT      = 1.0
+export OUTLINE_MARGIN      = 4.0
+
+export POST_FLOORPLAN_TCL = $(CMC_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_ENABLE        = scan_en
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(CMC_ROOT)/flow/scripts/macro_place.tcl
+export MACRO_HALO          = 10
+export MACRO_RULES         = {$(DUMP_RAM) west_middle R0} {$(HIST_RAM) southwest MX}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TCL = $(CMC_ROOT)/flow/scripts/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CMC_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS                   = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
+
+export PRE_IO_PLACEMENT_TCL = $(CMC_ROOT)/flow/scripts/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal4
+export PIN_PLAN             = \
+    {top 0.30 0.70 {adc_clk adc_i* adc_q* scan_in* scan_out*}} \
+    {bottom 0.55 0.98 {core_clk rst_n test_mode scan_en epoch_* cfg_* res_* soft_reset held}}
+
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,209 @@
+# ============================================================================
+# scan_stitch.tcl: chain the scan flip-flops by location
+# ============================================================================
+
+set stitch_block [ord::get_db_block]
+set stitch_db    [ord::get_db]
+
+set chain_ports {}
+foreach pair $::env(SCAN_CHAINS) {
+    lappend chain_ports [split $pair :]
+}
+set no_end_patterns {*sync_stage1*}
+if {[info exists ::env(SCAN_NO_END)]} {
+    set no_end_patterns $::env(SCAN_NO_END)
+}
+set stripe_height 20.0
+
+# Clock root of a register: the input port or the test clock mux that heads its branch
+proc scan_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2* $master]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [$inst getName]
+        }
+        set net [$input getNet]
+    }
+    return deep
+}
+
+proc scan_net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [$iterm getBlock] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Net of a scan port on the core side: through the pad cell where the port has one
+proc scan_port_net {bterm core_pin} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+            return [[[$iterm getInst] findITerm $core_pin] getNet]
+        }
+    }
+    return $net
+}
+
+proc scan_new_inst {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Flip-flops by clock branch
+# ----------------------------------------------------------------------------
+
+set domains [dict create]
+foreach inst [$stitch_block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+        dict lappend domains $root $inst
+    }
+}
+if {![dict size $domains]} {
+    utl::error FLW 911 "scan stitch: no scan flip-flops"
+}
+
+# Branches in order of falling mean height, so that the chains run north to south
+set ranked {}
+dict for {root insts} $domains {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $insts]}] $root]
+}
+set ordered {}
+set stripe [expr {int($stripe_height * [$stitch_block getDbUnitsPerMicron])}]
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    set root [lindex $entry 1]
+    set keyed {}
+    foreach inst [dict get $domains $root] {
+        lassign [$inst getLocation] x y
+        set row [expr {-$y / $stripe}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2] $root
+    }
+    utl::info FLW 912 "scan stitch: branch $root, [llength [dict get $domains $root]] flip-flops"
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+set total [expr {[llength $ordered] / 2}]
+set chain_count [llength $chain_ports]
+set tie_index 0
+set lockup_count 0
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $chain_ports $chain] in_name out_name
+    set first [expr {$chain * $total / $chain_count}]
+    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lrange $ordered [expr {2 * $first}] [expr {2 * $last + 1}]]
+
+    # A chain may not end on a synchronizer's first stage: the last register that may
+    # end it moves to the end
+    for {set tail [expr {[llength $members] - 2}]} {$tail >= 0} {incr tail -2} {
+        set barred 0
+        foreach pattern $no_end_patterns {
+            if {[string match $pattern [[lindex $members $tail] getName]]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            break
+        }
+    }
+    if {$tail < 0} {
+        utl::error FLW 916 "scan stitch: chain $in_name has no register that may end it"
+    }
+    set pair [lrange $members $tail [expr {$tail + 1}]]
+    set members [concat [lreplace $members $tail [expr {$tail + 1}]] $pair]
+
+    set in_term [$stitch_block findBTerm $in_name]
+    set out_term [$stitch_block findBTerm $out_name]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+        utl::error FLW 913 "scan stitch: no port $in_name or $out_name"
+    }
+
+    # Scan input
+    set previous_net [scan_port_net $in_term p2c]
+    set previous_root ""
+    set previous_clock ""
+    set previous_inst ""
+    foreach {inst root} $members {
+        set scan_in [$inst findITerm SCD]
+
+        # Lockup latch where the chain passes to another clock branch
+        if {$previous_root ne "" && $root ne $previous_root} {
+            lassign [$previous_inst getLocation] x y
+            set latch [scan_new_inst sg13g2_dllrq_1 scan_lockup_$lockup_count $x $y]
+            set tie [scan_new_inst sg13g2_tiehi scan_lockup_tie_$lockup_count $x $y]
+            set tie_net [odb::dbNet_create $stitch_block scan_lockup_tie_$lockup_count]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect $previous_clock
+            set previous_net [odb::dbNet_create $stitch_block scan_lockup_q_$lockup_count]
+            [$latch findITerm Q] connect $previous_net
+            incr lockup_count
+        }
+
+        $scan_in connect $previous_net
+        set previous_net [scan_net_of [$inst findITerm Q] "scan_q_[$inst getId]"]
+        set previous_root $root
+        set previous_clock [[$inst findITerm CLK] getNet]
+        set previous_inst $inst
+    }
+
+    # Scan output: the constant driver of the port goes, a buffer joins the last register
+    set out_net [scan_port_net $out_term c2p]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            set used 0
+            foreach other [$driver getITerms] {
+                if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                odb::dbInst_destroy $driver
+            }
+        }
+    }
+    lassign [$previous_inst getLocation] x y
+    set buffer [scan_new_inst sg13g2_buf_2 scan_out_buffer_$chain $x $y]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm X] connect $out_net
+
+    utl::info FLW 914 "scan stitch: chain $in_name -> $out_name, [expr {[llength $members] / 2}] flip-flops"
+}
+# New latches, ties and buffers join the supply nets
+global_connect
+utl::info FLW 915 "scan stitch: $lockup_count lockup latches"
