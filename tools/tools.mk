@@ -84,3 +84,20 @@ endef
 # ----------------------------------------------------------------------------
 
 SIM_EXE := poppy
+
+# ----------------------------------------------------------------------------
+# Tool presence
+# ----------------------------------------------------------------------------
+
+# A missing tool fails here, before any step that needs it
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) poppy signoff verilator openroad tclsh; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH_EXE) --version | head -1
+	@$(PNR_EXE) -version | head -1
+	@$(EQUIV_EXE) --version | head -1
+	@poppy --version | head -1
+	@signoff --version
+	@verilator --version
