@@ -136,7 +136,7 @@ $(1)-timing: $(1)-place
 	  SIGNOFF_MODE=$$$$mode REPORT_ODB=$$($(1)_RESULTS)/3_place.odb REPORT_SDC=$$($(1)_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)" \
 	  $$(call PNR_RUN,flow/scripts/report_placed.tcl,$(BUILD)/$(1)/timing_$$$$mode.txt) || exit 1; \
-	  grep -E "^mode|^tns|^wns" $(BUILD)/$(1)/timing_$$$$mode.txt; \
+	  grep -E "^mode|^tns|^wns|^worst" $(BUILD)/$(1)/timing_$$$$mode.txt; \
 	done
 
 # Abstract and timing views of the placed level, one corner a session
@@ -202,9 +202,13 @@ $(1)-ci: $(1)-gate $(1)-equiv
 all: $(1)-place $(1)-picture $(1)-check
 endef
 
+CI_TARGETS := check-tools
+
 include $(wildcard flow/*/level.mk)
 
-# Each level adds its CI targets to CI_TARGETS
-ci: $(CI_TARGETS)
+# Each level adds its CI targets to CI_TARGETS; every step runs, and the
+# summary counts them
+ci:
+	CI_STEPS="$(CI_TARGETS)" scripts/ci.sh
 
 FORCE:

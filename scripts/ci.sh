@@ -26,7 +26,7 @@ run_step() {
     fi
 }
 
-for target in ${CI_STEPS:-check-tools band-bench chip-bench band-mutants band-gpl band-equiv band-early check-floorplan chip-early}; do
+for target in $CI_STEPS; do
     run_step "$target"
 done
 

@@ -41,3 +41,10 @@ $(eval $(call level_flow,cmc_chip))
 
 # Synthesis times the band by its slow view
 $(BUILD)/cmc_chip/synth/netlist.v: $(cmc_band_VIEWS)/cmc_band_slow.lib
+
+# The band's views come from its placed layout
+$(cmc_band_VIEWS)/cmc_band_slow.lib:
+	$(MAKE) --no-print-directory cmc_band-views
+
+# CI: the bench checks, and the constraints on the synthesized chip
+CI_TARGETS += cmc_chip-bench cmc_chip-early-synth

@@ -1,0 +1,120 @@
+# ============================================================================
+# cmc_chip.toml: sign-off configuration of the chip top
+# ============================================================================
+
+include = "signoff/cmc_chip.limits.toml"
+design  = "designs/cmc_chip.json"
+
+[files]
+synth = "build/cmc_chip/synth/netlist.v"
+def   = "build/cmc_chip/def/3_place.def"
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/cmc_chip/cmc_chip.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/cmc_chip/cmc_chip.sdc"]
+
+# The pad ring's views come with each corner
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The band partition by the views written from its own layout
+[[macro]]
+name = "cmc_band"
+lef  = "build/cmc_band/views/cmc_band.lef"
+lib  = { slow = "build/cmc_band/views/cmc_band_slow.lib", typical = "build/cmc_band/views/cmc_band_typ.lib", fast = "build/cmc_band/views/cmc_band_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan pads: the tester's strobe sits 2 ns after the core_clk pad edge
+[[timing.port]]
+name     = ["scan_in*"]
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+
+[[timing.port]]
+name    = ["scan_out*"]
+modes   = ["func"]
+load_ff = 10000
+
+# Chip select releases the SPI frame logic asynchronously
+[[timing.port]]
+name     = ["spi_cs_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+# Alarm pins are registered and change once per epoch
+[[timing.port]]
+name      = ["alarm*"]
+output_ns = [0.0, 0.0]
+load_ff   = 10000
+
+[[timing.port]]
+name     = ["spi_mosi"]
+modes    = ["scan_shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name      = ["spi_miso"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 8.0]
+load_ff   = 10000
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Project goals
+# ----------------------------------------------------------------------------
+
+# The locked planned size is twice the specification's 13,000 spine cells, so
+# the specification's own bound of 1.5 x 13,000 is held here as well
+[[goal]]
+figure = "logic_cells"
+max    = 19500
