@@ -1,0 +1,16 @@
+// ============================================================================
+// sg13g2_IOPadOut16mA.v: simulation model of the kit's 16mA output pad
+// ============================================================================
+
+module sg13g2_IOPadOut16mA (
+    inout  wire iovdd,
+    inout  wire iovss,
+    inout  wire vdd,
+    inout  wire vss,
+    output wire pad,
+    input  wire c2p
+);
+
+    assign pad = c2p;
+
+endmodule
