@@ -110,14 +110,17 @@ set_input_delay  {*}$core_outside -min 0.1             $core_ports_in
 set_output_delay {*}$core_outside -max $outside_budget [concat $core_outputs $scan_outputs]
 set_output_delay {*}$core_outside -min 0.0             [concat $core_outputs $scan_outputs]
 
-# Sample inputs keep the chip's pad budget, counted from the sample registers' clock
+# Sample inputs keep the chip's pad budget, counted from the sample registers'
+# clock. In shift they only feed functional inputs of scan flip-flops, so they
+# take the core ports' budget.
 if {$mode eq "scan_shift"} {
-    set sample_outside $core_outside
+    set_input_delay {*}$core_outside -max $outside_budget $sample_inputs
+    set_input_delay {*}$core_outside -min 0.1             $sample_inputs
 } else {
     set sample_outside [at_mean_arrival adc_clk]
+    set_input_delay {*}$sample_outside -max 11.5 $sample_inputs
+    set_input_delay {*}$sample_outside -min 1.0  $sample_inputs
 }
-set_input_delay {*}$sample_outside -max 11.5 $sample_inputs
-set_input_delay {*}$sample_outside -min 1.0  $sample_inputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
