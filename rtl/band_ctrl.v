@@ -19,12 +19,14 @@ module band_ctrl #(
     input  wire                 epoch_strobe,
     output wire                 epoch_edge,
 
-    input  wire                 nco_request_regs,
-    input  wire                 nco_request_loop,
+    input  wire                 nco_flip,
+    output wire                 nco_busy,
     output wire                 nco_load,
 
     input  wire [CHANNELS-1:0]  channel_enable,
     output wire [CHANNELS-1:0]  sample_enable,
+    output wire [CHANNELS-1:0]  enable_loading,
+    input  wire [CHANNELS-1:0]  word_pending,
     input  wire [CHANNELS-1:0]  running,
 
     input  wire                 bank_ready,
@@ -219,26 +221,20 @@ module band_ctrl #(
     // NCO update toggle
     // ------------------------------------------------------------------------
 
-    // A request that meets a toggle still in flight waits for its return,
-    // because two flips inside one synchronizer window would cancel
+    // The toggle is flipped only after the previous load has been reported
+    // back, because two flips inside one synchronizer window would cancel
     reg  nco_toggle;
-    reg  nco_pending;
     wire nco_sync;
     reg  nco_seen;
     wire nco_returned;
 
-    wire nco_request = nco_request_regs | nco_request_loop;
-    wire nco_busy    = nco_toggle != nco_returned;
+    assign nco_busy = nco_toggle != nco_returned;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            nco_toggle  <= 1'b0;
-            nco_pending <= 1'b0;
-        end else if ((nco_request || nco_pending) && !nco_busy) begin
-            nco_toggle  <= ~nco_toggle;
-            nco_pending <= 1'b0;
-        end else if (nco_request) begin
-            nco_pending <= 1'b1;
+            nco_toggle <= 1'b0;
+        end else if (nco_flip) begin
+            nco_toggle <= ~nco_toggle;
         end
     end
 
@@ -271,7 +267,8 @@ module band_ctrl #(
     // ------------------------------------------------------------------------
 
     // A cleared enable stays low toward the sample side until that side has
-    // stopped, so a quick restart is never lost in the synchronizer
+    // stopped, so a quick restart is never lost in the synchronizer. A set
+    // enable waits for the channel's pending words, so it starts with them.
     reg  [CHANNELS-1:0] enable_request;
     wire [CHANNELS-1:0] running_sync;
 
@@ -283,7 +280,7 @@ module band_ctrl #(
                     enable_request[index] <= 1'b0;
                 end else if (!channel_enable[index]) begin
                     enable_request[index] <= 1'b0;
-                end else if (!running_sync[index]) begin
+                end else if (!running_sync[index] && !word_pending[index]) begin
                     enable_request[index] <= 1'b1;
                 end
             end
@@ -301,6 +298,9 @@ module band_ctrl #(
                 .d     (running[index]),
                 .q     (running_sync[index])
             );
+
+            // The channel loads its words again when it starts
+            assign enable_loading[index] = enable_request[index] & ~running_sync[index];
         end
     endgenerate
 

@@ -50,7 +50,12 @@ module band_regs #(
     output wire [CHANNELS*27-1:0]   g2_init_all,
     output wire [CHANNELS*27-1:0]   g2_output_all,
 
-    output reg                      nco_request
+    input  wire                     stream_start,
+    input  wire                     loop_request,
+    input  wire                     nco_busy,
+    input  wire [CHANNELS-1:0]      enable_loading,
+    output wire [CHANNELS-1:0]      word_pending,
+    output wire                     nco_flip
 );
 
     localparam [3:0] CHANNEL_COUNT = CHANNELS;
@@ -119,6 +124,46 @@ module band_regs #(
     end
 
     // ------------------------------------------------------------------------
+    // NCO word hand-over
+    // ------------------------------------------------------------------------
+
+    // The word registers are the data that the sample side loads, so they
+    // change only while no load is in flight. A written word waits in its
+    // base register, marked pending, until then. During the loop engine's
+    // updates the flip is held back, so no load starts under them.
+    reg loop_window;
+    reg flip_owed;
+
+    wire [CHANNELS-1:0]    carrier_flush;
+    wire [CHANNELS-1:0]    code_flush;
+    wire [CHANNELS*32-1:0] carrier_use_all;
+    wire [CHANNELS*32-1:0] code_use_all;
+
+    wire word_moves = |{carrier_flush, code_flush};
+
+    assign nco_flip = flip_owed & ~nco_busy & ~loop_window;
+
+    wire flush_allowed = ~nco_busy & ~nco_flip;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loop_window <= 1'b0;
+            flip_owed   <= 1'b0;
+        end else begin
+            if (stream_start) begin
+                loop_window <= 1'b1;
+            end else if (loop_request) begin
+                loop_window <= 1'b0;
+            end
+            if (word_moves || loop_request) begin
+                flip_owed <= 1'b1;
+            end else if (nco_flip) begin
+                flip_owed <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Channel registers
     // ------------------------------------------------------------------------
 
@@ -141,10 +186,27 @@ module band_regs #(
             reg [31:0] code_integral;
             reg [26:0] g2_init;
             reg [26:0] g2_output;
+            reg        carrier_pending;
+            reg        code_pending;
+
+            // A loop update after the write replaces the pending word, one in
+            // the same cycle loses to it
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    carrier_pending <= 1'b0;
+                    code_pending    <= 1'b0;
+                end else begin
+                    carrier_pending <= carrier_select | (carrier_pending & ~updated & ~carrier_flush[index]);
+                    code_pending    <= code_select | (code_pending & ~updated & ~code_flush[index]);
+                end
+            end
+
+            assign carrier_flush[index] = carrier_pending & flush_allowed & ~enable_loading[index];
+            assign code_flush[index]    = code_pending & flush_allowed & ~enable_loading[index];
+            assign word_pending[index]  = carrier_pending | code_pending;
 
             // Each group is clocked only when it changes, which saves a hold
-            // multiplexer on every bit of these rarely written registers.
-            // A register write in the update cycle wins over the loop engine.
+            // multiplexer on every bit of these rarely written registers
             wire carrier_word_clk;
             wire carrier_integral_clk;
             wire carrier_base_clk;
@@ -156,7 +218,7 @@ module band_regs #(
 
             cmc_clock_gate u_carrier_word_gate (
                 .clk         (clk),
-                .enable      (carrier_select | updated),
+                .enable      (carrier_flush[index] | updated),
                 .test_enable (test_mode),
                 .gated_clk   (carrier_word_clk)
             );
@@ -177,7 +239,7 @@ module band_regs #(
 
             cmc_clock_gate u_code_word_gate (
                 .clk         (clk),
-                .enable      (code_select | updated),
+                .enable      (code_flush[index] | updated),
                 .test_enable (test_mode),
                 .gated_clk   (code_word_clk)
             );
@@ -213,10 +275,10 @@ module band_regs #(
             always @(posedge carrier_word_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     carrier_word <= 32'd0;
-                end else if (carrier_select) begin
-                    carrier_word <= cfg_wdata;
-                end else begin
+                end else if (updated) begin
                     carrier_word <= carrier_word_new;
+                end else begin
+                    carrier_word <= carrier_base;
                 end
             end
 
@@ -241,10 +303,10 @@ module band_regs #(
             always @(posedge code_word_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     code_word <= 32'd0;
-                end else if (code_select) begin
-                    code_word <= cfg_wdata;
-                end else begin
+                end else if (updated) begin
                     code_word <= code_word_new;
+                end else begin
+                    code_word <= code_base;
                 end
             end
 
@@ -282,6 +344,10 @@ module band_regs #(
                 end
             end
 
+            // Reads see a pending word as already in use
+            assign carrier_use_all[index*32 +: 32]      = carrier_pending ? carrier_base : carrier_word;
+            assign code_use_all[index*32 +: 32]         = code_pending ? code_base : code_word;
+
             assign carrier_word_all[index*32 +: 32]     = carrier_word;
             assign code_word_all[index*32 +: 32]        = code_word;
             assign carrier_base_all[index*32 +: 32]     = carrier_base;
@@ -292,6 +358,11 @@ module band_regs #(
             assign g2_output_all[index*27 +: 27]        = g2_output;
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // Word registers hold still from each flip until the load is reported
+    assert property (@(posedge clk) disable iff (!rst_n) nco_busy |-> !(word_moves || update_valid));
+`endif
 
     // ------------------------------------------------------------------------
     // Read data
@@ -325,8 +396,8 @@ module band_regs #(
         channel_data = 32'd0;
         if (channel < CHANNELS) begin
             case (cfg_addr[1:0])
-                2'd0:    channel_data = carrier_word_all[channel[INDEX_BITS-1:0]*32 +: 32];
-                2'd1:    channel_data = code_word_all[channel[INDEX_BITS-1:0]*32 +: 32];
+                2'd0:    channel_data = carrier_use_all[channel[INDEX_BITS-1:0]*32 +: 32];
+                2'd1:    channel_data = code_use_all[channel[INDEX_BITS-1:0]*32 +: 32];
                 2'd2:    channel_data = {5'd0, g2_init_all[channel[INDEX_BITS-1:0]*27 +: 27]};
                 default: channel_data = {5'd0, g2_output_all[channel[INDEX_BITS-1:0]*27 +: 27]};
             endcase
@@ -337,25 +408,44 @@ module band_regs #(
     // Response
     // ------------------------------------------------------------------------
 
+    // The channel registers are picked one cycle ahead, so the read
+    // multiplexer takes two cycles. The address stays stable until cfg_ready.
+    reg [31:0] channel_pick;
+    reg        answer_due;
+    reg        answer_refused;
+    reg        answer_empty;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            answered    <= 1'b0;
-            cfg_ready   <= 1'b0;
-            cfg_rdata   <= 32'd0;
-            cfg_error   <= 1'b0;
-            nco_request <= 1'b0;
+            channel_pick <= 32'd0;
         end else begin
-            answered    <= cfg_valid & (answered | request);
-            cfg_ready   <= request;
-            cfg_error   <= request & refused;
-            nco_request <= carrier_write | code_write;
-            if (request) begin
-                if (refused || cfg_write) begin
+            channel_pick <= channel_data;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answered       <= 1'b0;
+            answer_due     <= 1'b0;
+            answer_refused <= 1'b0;
+            answer_empty   <= 1'b0;
+            cfg_ready      <= 1'b0;
+            cfg_rdata      <= 32'd0;
+            cfg_error      <= 1'b0;
+        end else begin
+            answered       <= cfg_valid & (answered | request);
+            answer_due     <= request;
+            answer_refused <= request & refused;
+            answer_empty   <= refused | cfg_write;
+            cfg_ready      <= answer_due;
+            cfg_error      <= answer_refused;
+            if (answer_due) begin
+                if (answer_empty) begin
                     cfg_rdata <= 32'd0;
                 end else if (band_space) begin
                     cfg_rdata <= band_data;
                 end else begin
-                    cfg_rdata <= channel_data;
+                    cfg_rdata <= channel_pick;
                 end
             end
         end

@@ -60,10 +60,13 @@ module cmc_band #(
 
     wire                epoch_edge;
     wire                nco_load;
-    wire                nco_request_regs;
+    wire                nco_flip;
+    wire                nco_busy;
     wire                nco_request_loop;
     wire [CHANNELS-1:0] channel_enable;
     wire [CHANNELS-1:0] sample_enable;
+    wire [CHANNELS-1:0] enable_loading;
+    wire [CHANNELS-1:0] word_pending;
     wire [CHANNELS-1:0] running;
     wire                bank_ready;
     wire                bank_ready_sync;
@@ -84,11 +87,13 @@ module cmc_band #(
         .held             (held),
         .epoch_strobe     (epoch_strobe_q),
         .epoch_edge       (epoch_edge),
-        .nco_request_regs (nco_request_regs),
-        .nco_request_loop (nco_request_loop),
+        .nco_flip         (nco_flip),
+        .nco_busy         (nco_busy),
         .nco_load         (nco_load),
         .channel_enable   (channel_enable),
         .sample_enable    (sample_enable),
+        .enable_loading   (enable_loading),
+        .word_pending     (word_pending),
         .running          (running),
         .bank_ready       (bank_ready),
         .bank_ready_sync  (bank_ready_sync)
@@ -139,6 +144,7 @@ module cmc_band #(
     // ------------------------------------------------------------------------
 
     wire [31:0]            latch_count;
+    wire                   stream_header;
     wire                   update_valid;
     wire [3:0]             update_channel;
     wire [31:0]            carrier_word_new;
@@ -211,7 +217,12 @@ module cmc_band #(
         .code_integral_all    (code_integral_all),
         .g2_init_all          (g2_init_all),
         .g2_output_all        (g2_output_all),
-        .nco_request          (nco_request_regs)
+        .stream_start         (stream_header),
+        .loop_request         (nco_request_loop),
+        .nco_busy             (nco_busy),
+        .enable_loading       (enable_loading),
+        .word_pending         (word_pending),
+        .nco_flip             (nco_flip)
     );
 
     // ------------------------------------------------------------------------
@@ -289,7 +300,6 @@ module cmc_band #(
         .rd_data   (dump_rdata)
     );
 
-    wire                stream_header;
     wire                stream_valid;
     wire [3:0]          stream_channel;
     wire [2:0]          stream_word;
