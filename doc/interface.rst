@@ -283,6 +283,10 @@ Addr     Name                  Acc   Reset       Content
 0x20+k   ``SLOT_CONFIG[k]``    rw    0           slot k = 0 to 9: [3:0] bands that track it, [9:4] pairs tested
 =======  ====================  ====  ==========  ==========================================================
 
+An address from 0x00 to 0x3F that the table does not list is refused like
+an address outside the map (read data 0, ``STATUS.access_error`` set, a
+write changes nothing). A write to a read-only register changes nothing
+and is not refused, except that ``STATUS`` clears the bits written as 1.
 A write of 0 or of a value above 24 to ``CMC_DEPTH`` is stored as 1 or 24.
 A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. The pair bits of
 ``SLOT_CONFIG`` are, from bit 4 up, the band pairs (0,1), (0,2), (0,3),

@@ -263,7 +263,7 @@ module chip_regs (
 
                 STATE_DECODE: begin
                     if (target_band && !band_held_q[access_band]) begin
-                        band_cfg_valid[access_band] <= 1'b1;
+                        band_cfg_valid              <= 4'b0001 << access_band;
                         band_cfg_write              <= !access_read;
                         band_cfg_addr               <= access_addr[9:0];
                         band_cfg_wdata              <= access_wdata;
@@ -279,7 +279,8 @@ module chip_regs (
                         end
                         state <= STATE_IDLE;
                     end else begin
-                        if (!chip_write) begin
+                        // A write to a read-only register is dropped quietly
+                        if (!(target_chip && chip_hit)) begin
                             access_error <= 1'b1;
                         end
                         state <= STATE_IDLE;
@@ -362,8 +363,10 @@ module chip_regs (
                     ADDR_SD_THRESHOLD:  sd_threshold    <= access_wdata[15:0];
                     ADDR_XB_THRESHOLD:  xb_threshold    <= access_wdata[15:0];
                     default: begin
-                        if (scale_hit) begin
-                            band_scale_reg[reg_addr[1:0]] <= access_wdata[15:0];
+                        for (i = 0; i < 4; i = i + 1) begin
+                            if (scale_hit && reg_addr[1:0] == i[1:0]) begin
+                                band_scale_reg[i] <= access_wdata[15:0];
+                            end
                         end
                         for (i = 0; i < 10; i = i + 1) begin
                             if (slot_hit && reg_addr[3:0] == i[3:0]) begin

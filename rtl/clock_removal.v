@@ -13,6 +13,7 @@ module clock_removal (
     input  wire [3:0]   band_held,
 
     input  wire [4:0]   cmc_depth,
+    input  wire [4:0]   eval_depth,
     input  wire [15:0]  cmc_threshold,
     input  wire [63:0]  band_scale,
     input  wire [99:0]  slot_config,
@@ -67,6 +68,7 @@ module clock_removal (
     localparam RESULT_WIDTH = 59;
 
     integer i;
+    integer j;
 
     // Slot of an epoch in the 25-epoch ring, epochs 0 to 249
     function [4:0] ring_slot;
@@ -138,8 +140,7 @@ module clock_removal (
     wire issue = issue_found && !issued_last;
 
     always @(*) begin
-        queue_pop = 4'd0;
-        queue_pop[issue_band] = issue;
+        queue_pop = issue ? (4'b0001 << issue_band) : 4'b0000;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -248,7 +249,7 @@ module clock_removal (
             s2_epoch        <= s1_epoch;
             s2_slot         <= ring_slot(s1_epoch);
             s2_cmc          <= s1_cmc;
-            s2_depth_ok     <= (s1_depth > cmc_depth);
+            s2_depth_ok     <= (s1_depth > cmc_depth) && (eval_depth > cmc_depth);
             s2_sd_valid     <= s1_sd_valid;
             s2_counts       <= s1_enabled && s1_in_slot && (s1_channel < CHANNELS);
             s2_product_low  <= s1_product_low;
@@ -426,11 +427,10 @@ module clock_removal (
 
     reg                epoch_open;
     reg  [7:0]         open_epoch;
-    reg                history_b_filled;
 
     wire        [15:0] s6_magnitude = s6_change[15] ? 16'd0 - s6_change : s6_change;
     wire               s6_current   = epoch_open && (s6_epoch == open_epoch);
-    wire               s6_tested    = s6_valid && s6_current && s6_counts && s6_depth_ok && history_b_filled;
+    wire               s6_tested    = s6_valid && s6_current && s6_counts && s6_depth_ok;
     wire               s6_alarm     = s6_tested && (s6_magnitude > cmc_threshold);
     wire        [14:0] s6_value     = (s6_change > 16'sd16383)  ? 15'h3FFF :
                                       (s6_change < -16'sd16384) ? 15'h4000 :
@@ -476,8 +476,6 @@ module clock_removal (
     // ------------------------------------------------------------------------
 
     reg  [3:0]  held_at_strobe;
-    reg  [7:0]  expected_epoch;
-    reg  [4:0]  collected_epochs;
     reg  [15:0] delivered;
     reg  [39:0] lane_valid;
     reg         cmc_seen;
@@ -489,13 +487,19 @@ module clock_removal (
     reg  [39:0] lane_valid_next;
     reg         all_delivered_next;
 
+    // Constant indices only, because one synthesis path turns a variable
+    // part-select write into a shift that another simulator reads wrongly
     always @(*) begin
         delivered_next  = delivered;
         lane_valid_next = lane_valid;
-        if (s6_valid && s6_current) begin
-            delivered_next[4*s6_band +: 4] = delivered[4*s6_band +: 4] + 4'd1;
-            if (s6_counts && s6_sd_valid) begin
-                lane_valid_next[10*s6_band + s6_channel] = 1'b1;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (s6_valid && s6_current && s6_band == i[1:0]) begin
+                delivered_next[4*i +: 4] = delivered[4*i +: 4] + 4'd1;
+                for (j = 0; j < CHANNELS; j = j + 1) begin
+                    if (s6_counts && s6_sd_valid && s6_channel == j[3:0]) begin
+                        lane_valid_next[10*i + j] = 1'b1;
+                    end
+                end
             end
         end
         all_delivered_next = 1'b1;
@@ -527,9 +531,6 @@ module clock_removal (
             eval_incomplete <= 1'b0;
             eval_cmc_alarm  <= 1'b0;
             eval_base       <= 8'd0;
-            expected_epoch   <= 8'd0;
-            collected_epochs <= 5'd0;
-            history_b_filled <= 1'b0;
         end else begin
             delivered  <= delivered_next;
             lane_valid <= lane_valid_next;
@@ -545,22 +546,6 @@ module clock_removal (
                 eval_incomplete <= !all_delivered_next;
                 eval_cmc_alarm  <= cmc_seen_next;
                 eval_base       <= {ring_slot(open_epoch), 3'b000} + {2'b00, ring_slot(open_epoch), 1'b0};
-            end
-
-            // History B is written only while the evaluation clock runs, so
-            // the change is tested only after N + 1 consecutive epochs here
-            // as well as in the band. A gap in the epoch numbers restarts it.
-            if (epoch_strobe) begin
-                expected_epoch <= (epoch_number == 8'd249) ? 8'd0 : epoch_number + 8'd1;
-                if (epoch_number != expected_epoch) begin
-                    collected_epochs <= 5'd1;
-                    history_b_filled <= 1'b0;
-                end else if (collected_epochs != 5'd25) begin
-                    collected_epochs <= collected_epochs + 5'd1;
-                    history_b_filled <= (collected_epochs >= cmc_depth);
-                end else begin
-                    history_b_filled <= 1'b1;
-                end
             end
 
             if (epoch_strobe) begin

@@ -174,6 +174,7 @@ module cmc_chip (
 
     wire         epoch_strobe;
     wire [7:0]   epoch_number;
+    wire [4:0]   eval_depth;
     wire [8:0]   log_count;
     wire         log_overflow;
     wire         log_read_request;
@@ -228,8 +229,10 @@ module cmc_chip (
         .clk          (pad_core_clk),
         .rst_n        (core_rst_n),
         .epoch_period (epoch_period),
+        .eval_enable  (eval_enable),
         .epoch_strobe (epoch_strobe),
-        .epoch_number (epoch_number)
+        .epoch_number (epoch_number),
+        .eval_depth   (eval_depth)
     );
 
     // ------------------------------------------------------------------------
@@ -457,6 +460,7 @@ module cmc_chip (
         .epoch_number       (epoch_number),
         .band_held          (band_held_q),
         .cmc_depth          (cmc_depth),
+        .eval_depth         (eval_depth),
         .cmc_threshold      (cmc_threshold),
         .band_scale         (band_scale),
         .slot_config        (slot_config),

@@ -219,7 +219,11 @@ module crossband_check (
         end else if (flag_load) begin
             flags <= exceeds & {pair_lanes, slot_lanes};
         end else if (push) begin
-            flags[next_flag] <= 1'b0;
+            for (i = 0; i < 10; i = i + 1) begin
+                if (next_flag == i[3:0]) begin
+                    flags[i] <= 1'b0;
+                end
+            end
         end
     end
 

@@ -6,9 +6,11 @@ module epoch_timer (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [23:0] epoch_period,
+    input  wire        eval_enable,
 
     output reg         epoch_strobe,
-    output reg  [7:0]  epoch_number
+    output reg  [7:0]  epoch_number,
+    output reg  [4:0]  eval_depth
 );
 
     reg  [23:0] cycle_count;
@@ -38,6 +40,18 @@ module epoch_timer (
         end else begin
             cycle_count  <= cycle_count + 24'd1;
             epoch_strobe <= 1'b0;
+        end
+    end
+
+    // Evaluation depth, counted outside the gated evaluation logic because
+    // history B is not written while that logic is stopped
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eval_depth <= 5'd0;
+        end else if (!eval_enable) begin
+            eval_depth <= 5'd0;
+        end else if (cycle_count >= last_cycle && eval_depth != 5'd25) begin
+            eval_depth <= eval_depth + 5'd1;
         end
     end
 
