@@ -400,8 +400,14 @@ package band_model_pkg;
         bit [31:0] code_integral    [MAX_CHANNELS];
         bit        carrier_check    [MAX_CHANNELS];
         choice_t   phase_choices[$];
+        choice_t   code_choices[$];
+        bit        code_open        [MAX_CHANNELS];
+        bit [31:0] code_integral_before [MAX_CHANNELS];
         int        carrier_expect   [MAX_CHANNELS];
         bit        words_known      [MAX_CHANNELS];
+        bit        loop_tracked     [MAX_CHANNELS];
+        bit        infer_carrier    [MAX_CHANNELS];
+        bit        infer_code       [MAX_CHANNELS];
         bit        words_moved      [MAX_CHANNELS];
         int        last_code_error  [MAX_CHANNELS];
         int        last_phase_error [MAX_CHANNELS];
@@ -482,6 +488,9 @@ package band_model_pkg;
                 carrier_check[k]    = 0;
                 words_known[k]      = 1;
                 words_moved[k]      = 0;
+                loop_tracked[k]     = 1;
+                infer_carrier[k]    = 0;
+                infer_code[k]       = 0;
                 depth[k]            = 0;
                 mode[k]             = CH_DISABLED;
                 old_running[k]      = 0;
@@ -658,6 +667,9 @@ package band_model_pkg;
             carrier_check[channel]    = 0;
             words_known[channel]      = 1;
             words_moved[channel]      = 0;
+            loop_tracked[channel]     = 1;
+            infer_carrier[channel]    = 0;
+            infer_code[channel]       = 0;
         endfunction
 
         function void disable_channel(int channel);
@@ -920,14 +932,20 @@ package band_model_pkg;
             // Guesses that differ only in data offset may give other errors
             begin
                 choice_t others[$];
+                choice_t other_codes[$];
                 foreach (phase_choices[c]) if (phase_choices[c].channel != channel) others.push_back(phase_choices[c]);
+                foreach (code_choices[c]) if (code_choices[c].channel != channel) other_codes.push_back(code_choices[c]);
                 phase_choices = others;
+                code_choices  = other_codes;
             end
+            code_open[channel] = 0;
             foreach (guesses[g]) begin
                 if (guesses[g].channel != channel) continue;
-                if (code_error(guesses[g].latch) != code_err) words_known[channel] = 0;
+                if (code_error(guesses[g].latch) != code_err) code_open[channel] = 1;
                 phase_choices.push_back('{channel, phase_error(guesses[g].latch.ip, guesses[g].latch.qp)});
+                code_choices.push_back('{channel, code_error(guesses[g].latch)});
             end
+            code_integral_before[channel] = code_integral[channel];
             last_code_error[channel]  = code_err;
             last_phase_error[channel] = phase_error(latch.ip, latch.qp);
             code_gain_i = 32'(dll_gain[31:16]) * 32'(code_err);
@@ -948,6 +966,13 @@ package band_model_pkg;
             int        error_seen;
             bit        near;
             bit [31:0] prior;
+            if (infer_carrier[channel]) begin
+                infer_carrier[channel] = 0;
+                carrier_integral[channel] = infer_update(channel, "CARRIER_WORD", value, carrier_base[channel],
+                                                         carrier_integral[channel], pll_gain, 16384);
+                carrier_word[channel] = value;
+                return;
+            end
             if (!carrier_check[channel]) begin
                 if (words_known[channel] && value != carrier_word[channel]) begin
                     fail($sformatf("CARRIER_WORD %0d: read %h, expected %h", channel, value, carrier_word[channel]));
@@ -985,7 +1010,60 @@ package band_model_pkg;
             carrier_word[channel]     = value;
         endfunction
 
+        // Error that a loop update must have used, from the word read back
+        function bit [31:0] infer_update(int channel, string name, bit [31:0] value, bit [31:0] base,
+                                         bit [31:0] integral, bit [31:0] gains, int limit);
+            int gain_sum;
+            int difference;
+            int error_seen;
+            gain_sum   = int'(gains[31:16]) + int'(gains[15:0]);
+            difference = int'(value - base - integral);
+            word_checks++;
+            if (gain_sum == 0) begin
+                if (difference != 0) fail($sformatf("%s %0d: read %h with zero gains, expected %h",
+                                                    name, channel, value, base + integral));
+                return integral;
+            end
+            error_seen = difference / gain_sum;
+            if (difference % gain_sum != 0 || abs_int(error_seen) > limit) begin
+                fail($sformatf("%s %0d: read %h is not the base %h and integral %h plus a multiple of %0d",
+                               name, channel, value, base, integral, gain_sum));
+                loop_tracked[channel] = 0;
+                return integral;
+            end
+            return integral + 32'(gains[31:16]) * 32'(error_seen);
+        endfunction
+
         function void check_code_word(int channel, bit [31:0] value);
+            bit [31:0] candidate;
+            bit        found;
+            // Several data offsets still open: the word tells which error was used
+            if (code_open[channel]) begin
+                code_open[channel] = 0;
+                found = 0;
+                foreach (code_choices[c]) begin
+                    if (code_choices[c].channel != channel || found) continue;
+                    candidate = code_base[channel] + code_integral_before[channel] +
+                                32'(dll_gain[31:16]) * 32'(code_choices[c].value) +
+                                32'(dll_gain[15:0]) * 32'(code_choices[c].value);
+                    if (candidate == value) begin
+                        found = 1;
+                        code_integral[channel] = code_integral_before[channel] +
+                                                 32'(dll_gain[31:16]) * 32'(code_choices[c].value);
+                    end
+                end
+                word_checks++;
+                if (!found) fail($sformatf("CODE_WORD %0d: read %h fits no code error of the open guesses", channel, value));
+                code_word[channel] = value;
+                return;
+            end
+            if (infer_code[channel]) begin
+                infer_code[channel] = 0;
+                code_integral[channel] = infer_update(channel, "CODE_WORD", value, code_base[channel],
+                                                      code_integral[channel], dll_gain, 32768);
+                code_word[channel] = value;
+                return;
+            end
             if (words_known[channel]) word_checks++;
             if (words_known[channel] && value != code_word[channel]) begin
                 fail($sformatf("CODE_WORD %0d: read %h, expected %h", channel, value, code_word[channel]));
@@ -1069,10 +1147,15 @@ package band_model_pkg;
                     end
                 endcase
 
-                // Loop words of a channel that is not tracked exactly are unknown
+                // Loop words of a channel that is not tracked exactly are
+                // unknown, but each must still be the old integral plus a
+                // whole multiple of the gain sum
                 if (mode[k] != CH_EXACT && result.flags[0] && loop_close[k]) begin
+                    if (infer_carrier[k] || infer_code[k] || carrier_check[k]) loop_tracked[k] = 0;
                     words_known[k]   = 0;
                     carrier_check[k] = 0;
+                    infer_carrier[k] = loop_tracked[k];
+                    infer_code[k]    = loop_tracked[k];
                 end
             end
 

@@ -142,7 +142,7 @@ package cmc_chip_model_pkg;
             return int'((longint'(sorted[count / 2 - 1]) + longint'(sorted[count / 2])) >>> 1);
         endfunction
 
-        function void evaluate(int epoch, lane_array_t lanes, bit timeout);
+        function void evaluate(int epoch, lane_array_t lanes, bit timeout, int evaluation_depth);
             int  scaled [BANDS][SLOTS];
             bit  valid [BANDS][SLOTS];
             int  values [$];
@@ -154,6 +154,7 @@ package cmc_chip_model_pkg;
             longint difference;
             int  address_now;
             int  address_back;
+            int  test_depth;
             int  first;
             int  second;
 
@@ -183,7 +184,8 @@ package cmc_chip_model_pkg;
                     valid[b][k]  = (lanes[b][k].depth >= 3);
 
                     address_back = 10 * ((epoch - cmc_depth + 250) % 25) + k;
-                    if (lanes[b][k].depth >= cmc_depth + 1) begin
+                    test_depth = (lanes[b][k].depth < evaluation_depth) ? lanes[b][k].depth : evaluation_depth;
+                    if (test_depth >= cmc_depth + 1) begin
                         if (!history_b_written[b][address_back])
                             $error("chip_model: history B lane %0d/%0d read before it was written", b, address_back);
                         change = longint'(16'(lanes[b][k].cmc16 - history_b[b][address_back]));
@@ -429,8 +431,14 @@ package cmc_chip_model_pkg;
         log_model        log;
         band_phase_model bands;
 
-        int evaluate_from;
-        int evaluate_until;
+        // CONTROL[0] as it stands at each strobe, and the epoch of the
+        // strobe that followed its last setting
+        bit evaluation_on;
+        int set_epoch;
+        int control_from [$];
+        bit control_value [$];
+        int control_set [$];
+        bit ever_set;
         int modelled_epoch;
         int result_lag;
         int records_expected;
@@ -449,25 +457,57 @@ package cmc_chip_model_pkg;
             spine.reset();
             log.clear();
             bands.reset();
-            evaluate_from    = 1 << 30;
-            evaluate_until   = 1 << 30;
+            evaluation_on    = 0;
+            set_epoch        = 0;
+            ever_set         = 0;
+            control_from.delete();
+            control_value.delete();
+            control_set.delete();
             modelled_epoch   = -1;
             records_expected = 0;
             pins_now         = 0;
             expected_pins.delete();
         endfunction
 
+        // A write in the window of an epoch takes effect at the next strobe.
+        // Setting the bit restarts the evaluation depth, even when it was
+        // cleared in the same window and no strobe was missed.
         function void control_write(bit enable, int epoch);
-            if (enable && evaluate_from == (1 << 30)) begin
-                evaluate_from  = epoch + 1;
-                evaluate_until = 1 << 30;
-            end else if (!enable && evaluate_from != (1 << 30) && evaluate_until == (1 << 30)) begin
-                evaluate_until = epoch;
-            end
+            if (enable && !evaluation_on)
+                set_epoch = epoch;
+            evaluation_on = enable;
+            ever_set      = ever_set || enable;
+            control_from.push_back(epoch + 1);
+            control_value.push_back(enable);
+            control_set.push_back(set_epoch);
         endfunction
 
         function bit evaluating();
-            return evaluate_from != (1 << 30);
+            return ever_set;
+        endfunction
+
+        // Index of the last write in effect at the strobe of an epoch. The
+        // writes are kept in queues, because one simulator's prev() on an
+        // associative array misses earlier keys.
+        function int control_index(int epoch);
+            int found = -1;
+            foreach (control_from[i])
+                if (control_from[i] <= epoch)
+                    found = i;
+            return found;
+        endfunction
+
+        function bit evaluated(int epoch);
+            int index = control_index(epoch);
+            return (index >= 0) && control_value[index];
+        endfunction
+
+        // Strobes since the bit was last set, the current one included
+        function int evaluation_depth(int epoch);
+            int index = control_index(epoch);
+            if (index < 0 || !control_value[index])
+                return 0;
+            return (epoch - control_set[index] > 25) ? 25 : epoch - control_set[index];
         endfunction
 
         // Evaluate one epoch, once, and queue its records in the log
@@ -476,14 +516,14 @@ package cmc_chip_model_pkg;
             if (epoch <= modelled_epoch)
                 return;
             modelled_epoch = epoch;
-            if (!(epoch >= evaluate_from && epoch <= evaluate_until)) begin
+            if (!evaluated(epoch)) begin
                 expected_pins[epoch] = pins_now;
                 return;
             end
             for (int b = 0; b < BANDS; b++)
                 for (int k = 0; k < SLOTS; k++)
                     lanes[b][k] = bands.predict(b, k, epoch);
-            spine.evaluate(epoch - result_lag, lanes, 1'b0);
+            spine.evaluate(epoch - result_lag, lanes, 1'b0, evaluation_depth(epoch));
             pins_now = spine.pins;
             expected_pins[epoch] = pins_now;
             foreach (spine.records[i]) begin

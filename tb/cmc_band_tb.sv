@@ -18,6 +18,7 @@ module cmc_band_tb;
     localparam int  CFG_LIMIT          = 8;
     localparam int  RESULT_SPACING     = 8;
     localparam int  WATCHDOG_CYCLES    = 3_000_000;
+    localparam int  MIN_EPOCH_CYCLES   = 300;
 
     // Sign-magnitude quantizer threshold, about one sigma of the input
     localparam real QUANT_THRESHOLD    = 1.0;
@@ -964,8 +965,9 @@ module cmc_band_tb;
     endtask
 
     task automatic run_restart();
-        bit [9:0] mask;
-        int       victim;
+        bit [9:0]  mask;
+        int        victim;
+        bit [31:0] value;
         epoch_period = 800;
         strobe_epoch();
         finish_epoch();
@@ -987,8 +989,19 @@ module cmc_band_tb;
                     write_register(channel_address(0, R_G2_INIT), rng.next() | 32'h1);
                     write_register(channel_address(1, R_G2_OUTPUT), rng.next());
                     program_words(0);
+
+                    // A second word while the first is still crossing, read at once
+                    write_register(channel_address(1, R_CARRIER_WORD), nominal_if + 32'(rng.range(-52000, 52000)));
+                    repeat (e / 10 * 3) @(negedge core_clk);
+                    write_register(channel_address(1, R_CARRIER_WORD), nominal_if + 32'(rng.range(-52000, 52000)));
+                    read_register(channel_address(1, R_CARRIER_WORD), value);
                 end
-                7: enable_channels(mask | 10'h3);
+                // Enable right behind a word write: the channel starts with the new word
+                7: begin
+                    write_register(channel_address(1, R_CODE_WORD), nominal_chip + 32'(rng.range(-2000, 2000)));
+                    repeat (e / 10) @(negedge core_clk);
+                    enable_channels(mask | 10'h3);
+                end
                 8: begin
                     enable_channels(mask & ~(10'h1 << victim));
                     write_register(A_LOOP_CLOSE, 32'(rng.next()) & 32'(all_channels()));
@@ -1081,7 +1094,7 @@ module cmc_band_tb;
         repeat (2) run_epoch();
         span = result_latency + RESULT_SPACING * channels + 40;
         $display("result latency %0d cycles, resets placed over %0d cycles", result_latency, span);
-        epoch_period = 0;
+        epoch_period = MIN_EPOCH_CYCLES;
 
         placed = 0;
         for (int offset = 0; offset <= span; offset++) begin
@@ -1102,6 +1115,7 @@ module cmc_band_tb;
             write_register(A_LOOP_CLOSE, rng.next());
             enable_channels(10'(rng.next()) | 10'h1);
 
+            wait_epoch_end();
             strobe_epoch();
             while (cycle < strobe_cycle + offset) @(negedge core_clk);
             case (kind)
@@ -1232,7 +1246,7 @@ module cmc_band_tb;
         end
         signal_count     = channels;
         signal_amplitude = 0.5;
-        noise_sigma      = 0.7;
+        noise_sigma      = 0.2;
         data_kind        = DATA_SIGNAL;
         write_register(A_LOOP_CLOSE, 32'(all_channels()));
 

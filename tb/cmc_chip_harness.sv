@@ -85,7 +85,7 @@ bit     clocks_started = 0;
 initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
-        core_ps = longint'(period_ns * 1000.0 + 0.5);
+        core_ps = longint'(period_ns * 1000.0);
     clocks_started = 1;
     forever begin
         #(core_ps - core_ps / 2);

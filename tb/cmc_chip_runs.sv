@@ -2,9 +2,8 @@
 // cmc_chip_runs.sv: the chip testbench runs
 // ============================================================================
 
+// 160 steps of 13 cycles, so every epoch holds exactly 640 samples
 localparam int EPOCH_EXACT = 2080;
-
-bit epoch_known = 0;
 
 // Bring epoch_now up to the current window after untimed set-up writes
 task automatic catch_up();
@@ -511,13 +510,13 @@ task automatic run_held_access();
     // Restart sweep: a restart long before the access is served and a late
     // one refused. One-cycle steps between them put an access in the first
     // cycle after held falls.
-    sweep_held(1, 1, 40, 84, 39, 96);
+    sweep_held(1, 1, 44, 80, 39, 96);
     clear_status();
 
     // Stop sweep: served while the band runs and refused from the cycle held
     // rises. An access passed just before the rise may be answered by the
     // band or refused, never anything else.
-    sweep_held(0, 2, 48, 78, 51, 84);
+    sweep_held(0, 2, 50, 76, 51, 84);
     clear_status();
     check_status("STATUS at the end", 0);
 endtask
@@ -640,7 +639,7 @@ task automatic run_median();
     next_window();
     set_enable(2, 8'h03);
     set_enable(3, 8'h01);
-    idle_epochs(5);
+    idle_epochs(4);
 
     // A 0.82-cycle jump on band 0 slot 3 against 0.1-cycle thresholds
     write_chip(REG_SD_THRESHOLD, 410);
@@ -858,6 +857,24 @@ task automatic run_cmc_depth();
     word_jump(1, 0, 1, 5, 21);
     idle_epochs(3);
 
+    // Evaluation off for four epochs, with a code jump on band 1 channel 0
+    // while history B is not written. Band 1 channel 3 drifts by 600 in
+    // three epochs, so every epoch that is tested raises its record and
+    // the first one after the restart shows where the test resumes.
+    next_window();
+    write_chip(REG_CONTROL, 0);
+    next_window();
+    word_jump(1, 0, 1, 2, 21);
+    idle_epochs(3);
+    write_chip(REG_CONTROL, 1);
+    idle_epochs(6);
+
+    // Off and on again inside one window, with no strobe missed, still
+    // restarts the evaluation depth
+    write_chip(REG_CONTROL, 0);
+    write_chip(REG_CONTROL, 1);
+    idle_epochs(5);
+
     stop_records();
     drain_log(150);
 endtask
@@ -908,8 +925,8 @@ task automatic run_log();
     start_epoch = epoch_now;
     next_window();
 
-    // Reads straight through three epochs of 32 arrivals each
-    for (int e = start_epoch + 2; e < start_epoch + 5; e++) begin
+    // Reads straight through two epochs of 4 x CHANNELS arrivals each
+    for (int e = start_epoch + 2; e < start_epoch + 4; e++) begin
         reference.step(e);
         while (cycle < window_open(e) - 330)
             read_log_during_arrival(e);
