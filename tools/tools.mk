@@ -101,3 +101,28 @@ check-tools:
 	@poppy --version | head -1
 	@signoff --version
 	@verilator --version
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+SIM_EXE := poppy
+
+# The phase monitor across the sample count wrap, once as written and once
+# with a spoiled reference, which must fail
+UNIT_WRAP_FILES := rtl/cmc_clock_gate.v rtl/cmc_history_ram.v rtl/phase_monitor.v \
+  tb/models/sg13g2_slgcp_1.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  model/band_model.sv tests/unit/phase_monitor_wrap_tb.sv
+
+.PHONY: unit-tests
+unit-tests:
+	@mkdir -p $(BUILD)/unit
+	$(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_WRAP_FILES) --top phase_monitor_wrap_tb --seed 1 \
+	  > $(BUILD)/unit/wrap.log 2>&1 || { tail -20 $(BUILD)/unit/wrap.log; exit 1; }
+	@tail -1 $(BUILD)/unit/wrap.log
+	@if $(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_WRAP_FILES) --top phase_monitor_wrap_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/wrap_bad.log 2>&1; then \
+	  echo "unit bench passed a spoiled reference"; exit 1; fi
+	@echo "unit bench fails on a spoiled reference, as it must"
