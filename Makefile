@@ -5,6 +5,9 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# Hold buffers may take this share of a level's standard-cell area
+HOLD_LIMIT_PCT ?= 8.0
+
 # build is a link into a cache folder that a fresh machine may lack
 BUILD_REAL := $(shell mkdir -p "$$(readlink -f $(BUILD))" && readlink -f $(BUILD))
 
@@ -19,6 +22,9 @@ SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # Layout stages in order, as the layout flow names its saved databases
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
           3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# Layout stages after placement, up to the filled database
+ROUTE_STAGES := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 
 # Databases written out as DEF for sign-off, checks and pictures
 DEF_STAGES := 2_floorplan 3_3_place_gp 3_place
@@ -42,9 +48,10 @@ mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# $(1) level: the stage=file,file arguments of flow/scripts/restart.tcl
+# $(1) level, $(2) stages after placement if any: the stage=file,file arguments of
+# flow/scripts/restart.tcl
 define stage_inputs
-$(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip \
+$(foreach stage,$(STAGES) $(2),$(stage)=$(subst $(space),$(comma),$(strip \
   $(if $(filter 1_synth,$(stage)),$($(1)_RESULTS)/1_2_yosys.v $($(1)_RESULTS)/1_2_yosys.sdc) \
   $($(1)_STAGE_FILES_$(stage)))))
 endef
@@ -63,7 +70,18 @@ MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile \
   $($(1)_RESULTS)/$(2).odb > $(BUILD)/$(1)/layout.log 2>&1
 endef
 
-# $(1) level, $(2) last stage: copy the netlist in, restart where inputs changed, run, stamp
+# $(1) level: final report, parasitics, netlist and merged GDS of the filled database
+define LAYOUT_FINISH
+MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) WORK_HOME=$($(1)_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
+  -o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc \
+  finish > $(BUILD)/$(1)/finish.log 2>&1 || { tail -40 $(BUILD)/$(1)/finish.log; exit 1; }
+endef
+
+# $(1) level, $(2) last stage, $(3) stages after placement if any: copy the netlist in,
+# restart where inputs changed, run, stamp
 define layout_to
 	@mkdir -p $$($(1)_RESULTS)
 	@cmp -s $(BUILD)/$(1)/synth/netlist.v $$($(1)_RESULTS)/1_2_yosys.v \
@@ -71,10 +89,10 @@ define layout_to
 	@cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc \
 	  || cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	@tclsh flow/scripts/restart.tcl check $$($(1)_RESULTS) $(BUILD)/$(1)/stamps $$($(1)_CONFIG) \
-	  $$(call stage_inputs,$(1))
+	  $$(call stage_inputs,$(1),$(3))
 	@$$(call LAYOUT_RUN,$(1),$(2)); status=$$$$?; \
 	  tclsh flow/scripts/restart.tcl commit $$($(1)_RESULTS) $(BUILD)/$(1)/stamps $$($(1)_CONFIG) \
-	    $$(call stage_inputs,$(1)); \
+	    $$(call stage_inputs,$(1),$(3)); \
 	  if [ $$$$status -ne 0 ]; then tail -40 $(BUILD)/$(1)/layout.log; exit 1; fi
 	@for stage in $(DEF_STAGES); do \
 	  if [ -f $$($(1)_RESULTS)/$$$$stage.odb ] && \
@@ -93,6 +111,13 @@ CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $($(1)_LEFS)" CHECK_CONFIG=$($(1)_CONFIG)
   openroad -no_init -exit scripts/check_floorplan.tcl
 endef
 
+# $(1) level: the routed database that the hold-buffer report reads; the repair names
+# its hold buffers hold<N>
+define HOLD_RUN
+HOLD_ODB=$($(1)_RESULTS)/6_final.odb HOLD_SPEF=$(BUILD)/$(1)/handoff/$(1).spef \
+HOLD_SDC=$($(1)_SDC) HOLD_PATTERN='hold*' PLATFORM_DIR=$(PLATFORM_DIR)
+endef
+
 # ----------------------------------------------------------------------------
 # Targets of one level
 # ----------------------------------------------------------------------------
@@ -104,6 +129,7 @@ $(1)_RESULTS := $$($(1)_WORK)/results/ihp-sg13g2/$(1)/base
 $(1)_VIEWS   ?= $(BUILD)/$(1)/views
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-handoff $(1)-route-picture $(1)-hold $(1)-hold-bad $(1)-signoff
 
 $(BUILD)/$(1)/synth/inputs.md5: FORCE
 	@$$(call content_stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
@@ -195,6 +221,73 @@ $(1)-equiv: $(1)-gate
 	@$$(call EQUIV_JOB,$(1),$(BUILD_REAL)/$(1)/equiv)
 	@$$(call EQUIV_RUN,$(1),$(BUILD_REAL)/$(1)/equiv)
 
+# Clock tree, routing and finishing, restarted from the first stage whose inputs changed
+$(1)-cts: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),4_1_cts,$(ROUTE_STAGES))
+
+$(1)-grt: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),5_1_grt,$(ROUTE_STAGES))
+
+$(1)-route: $(BUILD)/$(1)/synth/netlist.v
+$(call layout_to,$(1),6_1_fill,$(ROUTE_STAGES))
+
+# Hand-off views of the routed level: GDS, DEF, netlist, parasitics, constraints,
+# abstract and one timing view a corner, each corner in a session of its own
+$(1)-handoff: $(1)-route
+	@$$(call LAYOUT_FINISH,$(1))
+	@mkdir -p $(BUILD)/$(1)/handoff
+	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	@cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/handoff/$(1).def
+	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
+	@cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	@cp $$($(1)_SDC) $(BUILD)/$(1)/handoff/$(1).sdc
+	@for corner in slow fast typ; do \
+	  case $$$$corner in \
+	    slow) libs="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)";; \
+	    fast) libs="$(STDCELL_FAST_LIB) $$($(1)_FAST_LIBS)";; \
+	    typ)  libs="$(STDCELL_TYP_LIB) $$($(1)_TYP_LIBS)";; \
+	  esac; \
+	  lef=; [ $$$$corner = slow ] && lef=$(BUILD)/$(1)/handoff/$(1).lef; \
+	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SDC=$$($(1)_SDC) \
+	  VIEW_NAME=$(1)_$$$$corner VIEW_LIB=$(BUILD)/$(1)/handoff/$(1)_$$$$corner.lib VIEW_LEF=$$$$lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(call PNR_RUN,flow/scripts/write_routed_views.tcl,$(BUILD)/$(1)/handoff_$$$$corner.log) || exit 1; \
+	done
+	@ls $(BUILD)/$(1)/handoff
+
+$(1)-route-picture: $(1)-handoff
+	PICTURE_DEF=$(BUILD)/$(1)/handoff/$(1).def PICTURE_PNG=$(BUILD)/$(1)/routed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $$($(1)_LEFS)" PICTURE_SIZE=800 \
+	openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$(1)/routed_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/routed_picture.log; exit 1; }
+
+# Hold buffers of the routed level against the specification's share of cell area, at each
+# corner and mode
+$(1)-hold: $(1)-handoff
+	@for corner in slow fast; do for mode in $$($(1)_MODES); do \
+	  case $$$$corner in \
+	    slow) libs="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)";; \
+	    fast) libs="$(STDCELL_FAST_LIB) $$($(1)_FAST_LIBS)";; \
+	  esac; \
+	  HOLD_LIBS="$$$$libs" HOLD_CORNER=$$$$corner HOLD_MODE=$$$$mode HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	  $$(call HOLD_RUN,$(1)) \
+	  $$(call PNR_RUN,flow/scripts/hold_buffers.tcl,$(BUILD)/$(1)/hold_$$$${corner}_$$$$mode.log) || exit 1; \
+	  grep "^hold:" $(BUILD)/$(1)/hold_$$$${corner}_$$$$mode.log; \
+	done; done
+
+# The hold-buffer check must fail when the limit is below the level's own share
+$(1)-hold-bad: $(1)-handoff
+	@if HOLD_LIBS="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)" HOLD_CORNER=slow HOLD_MODE=func \
+	  HOLD_LIMIT_PCT=0.01 $$(call HOLD_RUN,$(1)) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit flow/scripts/hold_buffers.tcl \
+	  > $(BUILD)/$(1)/hold_bad.log 2>&1; then \
+	  echo "hold-buffer check passed a share over its limit"; exit 1; fi
+	@grep "^hold:" $(BUILD)/$(1)/hold_bad.log
+
+# The full sign-off of the routed level
+$(1)-signoff: $(1)-handoff $(1)-hold
+	signoff run signoff/$(1).toml -j $(THREADS)
+
 $(1)-ci: $(1)-gate $(1)-equiv
 	$$(call FLOORPLAN_CHECK,$(1),3_place)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/def/3_place.def
@@ -202,7 +295,7 @@ $(1)-ci: $(1)-gate $(1)-equiv
 all: $(1)-place $(1)-picture $(1)-check
 endef
 
-CI_TARGETS := check-tools
+CI_TARGETS := check-tools unit-tests
 
 include $(wildcard flow/*/level.mk)
 
