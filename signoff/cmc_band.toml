@@ -7,7 +7,8 @@ design  = "designs/cmc_band.json"
 
 [files]
 synth = "build/cmc_band/synth/netlist.v"
-def   = "build/cmc_band/def/3_place.def"
+def   = "build/cmc_band/handoff/cmc_band.def"
+gds   = "build/cmc_band/handoff/cmc_band.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -74,6 +75,42 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock tree branches"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_channel[*].u_channel.running", "u_ctrl.enable_request", "u_ctrl.epoch_toggle", "u_ctrl.nco_seen", "u_ctrl.nco_toggle", "u_ctrl.sample_divider[2]", "u_dump_writer.bank_ready"]
+reason = "toggles and levels between core_clk and adc_clk pass two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "u_ctrl.activity_hold", "u_ctrl.soft_reset_q", "u_ctrl.u_sample_reset.sync_stage2"]
+reason = "the chip reset, the soft reset and the clock-activity hold assert asynchronously and release through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = ["rst_n"]
+reason = "in shift the reset synchronizers are bypassed and every reset comes from the rst_n pad"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_channel[*].u_channel.epoch_enabled"]
+reason = "each channel's enable for the epoch is held with its dump record and read after the synchronized bank_ready toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.g_channel[*].carrier_word", "u_regs.g_channel[*].code_word"]
+reason = "NCO words are held in core_clk until the synchronized update toggle loads them"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_regs.g1_taps", "u_regs.g1_init", "u_regs.g1_output", "u_regs.g1_length", "u_regs.g2_taps", "u_regs.code_length", "u_regs.g_channel[*].g2_init", "u_regs.g_channel[*].g2_output"]
+reason = "the code configuration is written only while the channels that use it are disabled"
 
 # ----------------------------------------------------------------------------
 # Project goals

@@ -139,10 +139,13 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 if {$mode ne "scan_shift"} {
-    # Core to sample crossings pass a synchronizer, carry held data that a synchronized toggle
-    # qualifies, or carry code configuration that is written only while its channels are
-    # disabled. One core period bounds the skew between the bits that one load samples.
+    # One core period bounds the skew between the bits that one load samples. Core to sample
+    # crossings pass a synchronizer, carry held data that a synchronized toggle qualifies, or
+    # carry code configuration that is written only while its channels are disabled.
     set_max_delay 7.519 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
+    # The scan inputs reach sample registers only at SCD, so their bound counts from the port's
+    # own reference register, whose latency the budget above already includes
+    set_max_delay 7.519 -from [get_ports {scan_in[*]}] -to [get_clocks adc_clk]
     # Sample to core crossings (bank_ready, the divided clock-activity toggle, bank contents) alike
     set_max_delay 7.519 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
     # The synchronizers' first stages take the crossing's hold risk, so hold is not timed across

@@ -76,3 +76,45 @@ export GPL_TIMING_DRIVEN  = 1
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(CMC_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(CMC_ROOT)/flow/scripts/post_cts.tcl
+export TREE_SDC     = $(SDC_FILE)
+
+# The fanout limit of 8 binds clock nets too, and the skew bound keeps the
+# builder from spending skew on data paths. The builder spaces buffers by
+# 40 rows at least, which is 151.2 um here.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 151.2
+export CTS_MAX_SKEW     = 0.2
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# Repair waits until the port budgets have been set against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAMs' input hold needs margin at the slow corner
+export TREE_HOLD_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(CMC_ROOT)/flow/scripts/global_route_setup.tcl
+export ROUTE_LAYER_ADJUSTMENTS      = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break Metal1 spacing next to some cells, so rows get plain fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

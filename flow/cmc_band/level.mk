@@ -27,6 +27,8 @@ cmc_band_STAGE_FILES_2_2_floorplan_macro  := flow/scripts/macro_place.tcl
 cmc_band_STAGE_FILES_2_4_floorplan_pdn    := flow/scripts/pdn.tcl
 cmc_band_STAGE_FILES_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
 cmc_band_STAGE_FILES_3_2_place_iop        := flow/scripts/pins.tcl
+cmc_band_STAGE_FILES_4_1_cts              := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+cmc_band_STAGE_FILES_5_1_grt              := flow/scripts/global_route_setup.tcl
 
 $(eval $(call level_flow,cmc_band))
 

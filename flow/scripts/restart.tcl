@@ -16,12 +16,17 @@ set section_stage {
     "power grid" 2_4_floorplan_pdn
     placement    3_1_place_gp_skip_io
     routing      2_1_floorplan
+    "clock tree"     4_1_cts
+    "global route"   5_1_grt
+    "detailed route" 5_2_route
 }
 
 # Later results that are copies or follow-ups of a stage
 set extra_results {
     2_4_floorplan_pdn {2_floorplan.odb 2_floorplan.sdc}
     3_5_place_dp      {3_place.odb 3_place.sdc}
+    4_1_cts           {4_cts.odb 4_cts.sdc}
+    5_3_fillcell      {5_route.odb 5_route.sdc}
 }
 
 proc read_text {path} {

@@ -163,7 +163,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lassign [$previous_inst getLocation] x y
             set latch [scan_new_inst sg13g2_dllrq_1 scan_lockup_$lockup_count $x $y]
             set tie [scan_new_inst sg13g2_tiehi scan_lockup_tie_$lockup_count $x $y]
-            set tie_net [odb::dbNet_create $stitch_block scan_lockup_tie_$lockup_count]
+            set tie_net [odb::dbNet_create $stitch_block scan_lockup_high_$lockup_count]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous_net
