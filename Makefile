@@ -5,6 +5,9 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# Cores for the sign-off's own parallel checks (benches and mutants)
+SIGNOFF_JOBS ?= 12
+
 # Hold buffers may take this share of a level's standard-cell area
 HOLD_LIMIT_PCT ?= 8.0
 
@@ -196,9 +199,9 @@ $(1)-early: $(1)-place
 $(1)-early-synth: $(BUILD)/$(1)/synth/netlist.v
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/synth/netlist.v
 
-$(1)_BENCH_CHECKS ?= lock,design,bench
+$(1)_BENCH_CHECKS ?= lock,design,bench,mutants
 $(1)-bench:
-	signoff run signoff/$(1).toml --only $$($(1)_BENCH_CHECKS)
+	signoff run signoff/$(1).toml --only $$($(1)_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).bench
 
 # CI: the flow through placement, held to its gate checks
 $(1)-gate: $(BUILD)/$(1)/synth/netlist.v
