@@ -112,7 +112,7 @@ package band_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Arithmetic helpers
+    // Arithmetic
     // ------------------------------------------------------------------------
 
     function automatic int sample_value(bit [1:0] code);
@@ -366,7 +366,6 @@ package band_model_pkg;
     class band_model;
         int channels;
         int errors;
-        bit verbose;
         int exact_results;
         int loose_results;
         int starts_found;
@@ -435,7 +434,6 @@ package band_model_pkg;
         function new(int channel_count);
             channels = channel_count;
             errors   = 0;
-            verbose  = 0;
             exact_results = 0;
             loose_results = 0;
             starts_found  = 0;
@@ -1071,9 +1069,11 @@ package band_model_pkg;
             code_word[channel] = value;
         endfunction
 
-        // Results of one epoch, with the sample count read back from LATCH_COUNT.
+        // Results of one epoch. The latch sample cannot be seen at the ports,
+        // so the count read back from LATCH_COUNT places it; with that count
+        // every phase is exact and no truncation tolerance is needed.
         // offset_guess relates bench sample numbers to the band's count.
-        function void check_epoch(bit [31:0] count, result_t results[$], int offset_guess, bit first_after_reset);
+        function void check_epoch(bit [31:0] count, result_t results[$], int offset_guess);
             bit [31:0] step;
             longint    previous_edge;
             longint    edge_count;

@@ -14,7 +14,10 @@ module cmc_band_tb;
 
     localparam real ADC_PERIOD_NS      = 24.437;
     localparam real RESET_MIN_NS       = 100.0;
+    // The band needs 63.9 ns of soft reset; the spine holds it for at
+    // least one SPI write frame (1.92 us)
     localparam int  SOFT_RESET_CYCLES  = 9;
+    localparam int  SOFT_RESET_FRAME   = 256;
     localparam int  CFG_LIMIT          = 8;
     localparam int  RESULT_SPACING     = 8;
     localparam int  WATCHDOG_CYCLES    = 3_000_000;
@@ -482,7 +485,7 @@ module cmc_band_tb;
         latched_count  = count;
         first_epoch    = 0;
 
-        model.check_epoch(count, results, int'(strobe_sample - longint'(count)), 1'b0);
+        model.check_epoch(count, results, int'(strobe_sample - longint'(count)));
     endtask
 
     task automatic wait_epoch_end();
@@ -905,6 +908,7 @@ module cmc_band_tb;
         for (int e = 0; e < 26; e++) begin
             run_epoch();
             check_no_step();
+            if (e % 4 == 3) read_words();
         end
         slips = 0;
         for (int s = 1; s < count_steps.size(); s++) if (count_steps[s] != count_steps[s - 1]) slips++;
@@ -1123,7 +1127,7 @@ module cmc_band_tb;
                 1: pulse_soft(SOFT_RESET_CYCLES);
                 2: fork
                        pulse_rst(RESET_MIN_NS);
-                       pulse_soft(SOFT_RESET_CYCLES);
+                       pulse_soft((placed % 2) ? SOFT_RESET_FRAME : SOFT_RESET_CYCLES);
                    join
                 default: stop_adc(100);
             endcase
