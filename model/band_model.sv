@@ -315,8 +315,10 @@ package band_model_pkg;
         early_env = envelope(latch.ie, latch.qe);
         late_env  = envelope(latch.il, latch.ql);
         if (early_env + late_env == 0) return 0;
-        // SystemVerilog division truncates toward zero
+        // SystemVerilog division truncates toward zero; +1.0 (L = 0) does
+        // not fit 16 bits and is held at 32,767
         quotient = ((early_env - late_env) * 32768) / (early_env + late_env);
+        if (quotient > 32767) quotient = 32767;
         return int'(quotient);
     endfunction
 
@@ -370,6 +372,7 @@ package band_model_pkg;
         int loose_results;
         int starts_found;
         int word_checks;
+        int saturated_checks;
 
         // Band registers
         bit [31:0] if_word;
@@ -438,6 +441,7 @@ package band_model_pkg;
             loose_results = 0;
             starts_found  = 0;
             word_checks   = 0;
+            saturated_checks = 0;
             sample_count = 0;
             reset();
         endfunction
@@ -944,6 +948,7 @@ package band_model_pkg;
                 code_choices.push_back('{channel, code_error(guesses[g].latch)});
             end
             code_integral_before[channel] = code_integral[channel];
+            if (code_err == 32767 && !code_open[channel] && envelope(latch.il, latch.ql) == 0) saturated_checks++;
             last_code_error[channel]  = code_err;
             last_phase_error[channel] = phase_error(latch.ip, latch.qp);
             code_gain_i = 32'(dll_gain[31:16]) * 32'(code_err);
@@ -1197,8 +1202,8 @@ package band_model_pkg;
         endfunction
 
         function string summary();
-            return $sformatf("%0d results exact, %0d by flags and depth, %0d starts found, %0d loop words checked, data offsets left %0d",
-                             exact_results, loose_results, starts_found, word_checks, offsets.size());
+            return $sformatf("%0d results exact, %0d by flags and depth, %0d starts found, %0d loop words checked, %0d saturated code errors, data offsets left %0d",
+                             exact_results, loose_results, starts_found, word_checks, saturated_checks, offsets.size());
         endfunction
 
         function bit exact(int channel);

@@ -36,10 +36,11 @@ module cmc_band_tb;
     // Clocks
     // ------------------------------------------------------------------------
 
-    reg  core_clk;
-    reg  adc_clk;
-    bit  adc_running;
-    real adc_restart_delay;
+    reg     core_clk;
+    reg     adc_clk;
+    bit     adc_running;
+    real    adc_restart_delay;
+    longint adc_restart_sample = -1;
 
     initial begin
         core_period_ns = 7.519;
@@ -162,7 +163,7 @@ module cmc_band_tb;
     // Sample stimulus
     // ------------------------------------------------------------------------
 
-    typedef enum int { DATA_ZERO, DATA_WHITE, DATA_SIGNAL } data_kind_t;
+    typedef enum int { DATA_ZERO, DATA_WHITE, DATA_SIGNAL, DATA_ALTERNATE } data_kind_t;
 
     data_kind_t data_kind;
     int         signal_count;
@@ -215,6 +216,8 @@ module cmc_band_tb;
         case (data_kind)
             DATA_WHITE:  return data_rng.next() >> 7;
             DATA_SIGNAL: return signal_sample(index);
+            // +1 and -1 on both inputs in turn
+            DATA_ALTERNATE: return index[0] ? 4'b1010 : 4'b0000;
             default:     return 4'b0000;
         endcase
     endfunction
@@ -502,6 +505,8 @@ module cmc_band_tb;
     // Resets
     // ------------------------------------------------------------------------
 
+    int restart_edges[$];
+
     function automatic void after_reset_model();
         forget_results();
         model.reset();
@@ -510,12 +515,28 @@ module cmc_band_tb;
         count_steps.delete();
     endfunction
 
+    // After a sample clock restart the divided clock needs 13 sample edges
+    // for its 4th edge even at its most favourable phase, and the sample
+    // reset synchronizer two more, so held cannot fall before edge 15
+    localparam int RESTART_MIN_EDGES = 15;
+
     task automatic wait_held_fall(input int limit, input string what);
         longint start;
+        longint edges;
         start = cycle;
         while (held && cycle - start <= limit) @(negedge core_clk);
         if (held) fail($sformatf("held still 1 %0d cycles after %s", limit, what));
         held_allowed = 0;
+
+        if (adc_restart_sample >= 0 && !held) begin
+            edges = sample_index - adc_restart_sample;
+            if (edges < RESTART_MIN_EDGES) begin
+                fail($sformatf("held fell %0d sample edges after the sample clock restarted, expected at least %0d",
+                               edges, RESTART_MIN_EDGES));
+            end
+            restart_edges.push_back(int'(edges));
+        end
+        adc_restart_sample = -1;
     endtask
 
     task automatic wait_held_rise(input int limit, input string what);
@@ -563,7 +584,8 @@ module cmc_band_tb;
             @(negedge core_clk);
             if (!held) fail("held fell while the sample clock was stopped");
         end
-        adc_restart_delay = rng.uniform() * adc_period_ns;
+        adc_restart_delay  = rng.uniform() * adc_period_ns;
+        adc_restart_sample = sample_index;
         adc_running = 1'b1;
         after_reset_model();
     endtask
@@ -880,6 +902,56 @@ module cmc_band_tb;
         end
         check_sweep(code_points, "CODE_WORD");
         check_sweep(carrier_points, "CARRIER_WORD");
+        check_code_saturation();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Code error of +1.0
+    // ------------------------------------------------------------------------
+
+    // Alternating samples at a zero carrier word cancel over an even number
+    // of samples, and 650 core cycles are 200.0 sample periods to 0.05 ns.
+    // With chips of +1, -1, +1 and about 201 samples the late replica holds
+    // +1 over the first whole epoch while the early one changes sign in it,
+    // so IL = QL = 0 and IE is not where that change falls at an odd sample.
+    task automatic check_code_saturation();
+        int chip_samples;
+
+        enable_channels(10'h0);
+        write_register(A_LOOP_CLOSE, 32'h0);
+        write_register(A_G1_TAPS,     32'h0);
+        write_register(A_G1_INIT,     32'h1);
+        write_register(A_G1_OUTPUT,   32'h2);
+        write_register(A_G1_LENGTH,   32'd1023);
+        write_register(A_G2_TAPS,     32'h0);
+        write_register(A_CODE_LENGTH, 32'd1023);
+        for (int k = 0; k < channels; k++) begin
+            write_register(channel_address(k, R_G2_INIT),      32'h1);
+            write_register(channel_address(k, R_G2_OUTPUT),    32'h0);
+            write_register(channel_address(k, R_CARRIER_WORD), 32'h0);
+        end
+        write_register(A_PLL_GAIN, 32'h0);
+        write_register(A_DLL_GAIN, {16'd3, 16'd5});
+        write_register(A_LOOP_CLOSE, 32'(all_channels()));
+        data_kind    = DATA_ALTERNATE;
+        epoch_period = 650;
+
+        // Started mid-epoch, so the first chip change lands in the first whole epoch
+        for (int pass = 0; pass < 3; pass++) begin
+            enable_channels(10'h0);
+            for (int k = 0; k < channels; k++) begin
+                chip_samples = 201 + (k + pass) % 2;
+                write_register(channel_address(k, R_CODE_WORD), 32'(64'h1_0000_0000 / chip_samples + 1));
+            end
+            run_epoch();
+            enable_channels(all_channels());
+            repeat (2) run_epoch();
+            repeat (40) @(negedge core_clk);
+            read_words();
+        end
+        $display("code error of +1.0 met %0d times on exactly tracked channels", model.saturated_checks);
+        if (model.saturated_checks == 0) fail("no epoch with IL = QL = 0 and IE not 0");
+        data_kind = DATA_WHITE;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1015,6 +1087,8 @@ module cmc_band_tb;
             endcase
         end
 
+        check_joined_flip();
+
         // Long enough undisturbed for every depth to saturate
         enable_channels(all_channels());
         repeat (DEPTH_LIMIT + 4) run_epoch();
@@ -1023,6 +1097,67 @@ module cmc_band_tb;
                 fail($sformatf("channel %0d depth %0d at the end", k, model.depth[k]));
             end
         end
+    endtask
+
+    // Channels 2 and 3 run open loop on equal words from one enable. Words
+    // written to both between the stream header and the loop engine's last
+    // update join the loop's flip and load at one sample edge, so their
+    // second differences stay equal and their code-minus-carrier values keep
+    // their distance. The writes follow the result of channel 0, well before
+    // the update of the last channel.
+    task automatic check_joined_flip();
+        localparam bit [9:0] PAIR = 10'hC;
+        bit [31:0] carrier;
+        bit [31:0] code;
+        bit [31:0] offset;
+        bit        offset_known;
+        int        checked;
+        longint    mark;
+
+        enable_channels(model.channel_enable & ~PAIR);
+        write_register(A_LOOP_CLOSE, model.loop_close & ~32'(PAIR));
+        carrier = nominal_if + 32'(rng.range(-52000, 52000));
+        code    = nominal_chip + 32'(rng.range(-2000, 2000));
+        for (int k = 2; k <= 3; k++) begin
+            write_register(channel_address(k, R_CARRIER_WORD), carrier);
+            write_register(channel_address(k, R_CODE_WORD), code);
+        end
+        // Both loads settle before the common enable
+        repeat (60) @(negedge core_clk);
+        enable_channels(model.channel_enable | PAIR);
+
+        offset_known = 0;
+        checked      = 0;
+        for (int e = 0; e < 10; e++) begin
+            wait_epoch_end();
+            strobe_epoch();
+            if (e == 4 || e == 7) begin
+                // 2^24 moves the phase by 16 LSB per sample of load offset
+                carrier = carrier + ((e == 4) ? 32'h0100_0000 : -32'h0280_0000);
+                mark = cycle;
+                while (result_queue.size() == 0 && cycle < mark + 2000) @(negedge core_clk);
+                write_register(channel_address(2, R_CARRIER_WORD), carrier);
+                write_register(channel_address(3, R_CARRIER_WORD), carrier);
+            end
+            finish_epoch();
+            if (!last_results[2].flags[0] || !last_results[3].flags[0]) continue;
+            if (last_results[2].flags[1] && last_results[3].flags[1] && last_results[2].sd != last_results[3].sd) begin
+                fail($sformatf("epoch %0d: second differences %h and %h of channels 2 and 3 on joined word loads",
+                               last_results[2].epoch, last_results[2].sd, last_results[3].sd));
+            end
+            if (offset_known && last_results[3].cmc - last_results[2].cmc != offset) begin
+                fail($sformatf("epoch %0d: code-minus-carrier of channels 2 and 3 now %h apart, before %h",
+                               last_results[2].epoch, last_results[3].cmc - last_results[2].cmc, offset));
+            end
+            offset       = last_results[3].cmc - last_results[2].cmc;
+            offset_known = 1;
+            checked++;
+        end
+        if (checked < 7) fail($sformatf("channels 2 and 3 compared in only %0d epochs", checked));
+
+        // Fresh starts, so both are tracked exactly again
+        enable_channels(model.channel_enable & ~PAIR);
+        enable_channels(model.channel_enable | PAIR);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1286,6 +1421,10 @@ module cmc_band_tb;
         total = errors + ((model == null) ? 0 : model.errors);
         if (model != null) $display("model: %s", model.summary());
         if (max_spacing > 0) $display("FIGURE channel_update_cycles %0d", max_spacing);
+        if (restart_edges.size() > 0) begin
+            $display("held fell %0d to %0d sample edges after a sample clock restart (%0d restarts)",
+                     restart_edges.min()[0], restart_edges.max()[0], restart_edges.size());
+        end
         if (total == 0) begin
             $display("BENCH PASS");
         end else begin
