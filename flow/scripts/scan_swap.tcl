@@ -19,6 +19,14 @@ if {$enable_term eq "NULL"} {
 }
 set enable_net [$enable_term getNet]
 
+# At the chip the port's net is the bond pad's side: take the pad's core side
+foreach iterm [$enable_net getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+        set enable_net [[[$iterm getInst] findITerm p2c] getNet]
+        break
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
