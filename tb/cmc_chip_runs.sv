@@ -183,10 +183,49 @@ task automatic first_frame_after_reset();
     judge_outputs = 1;
 endtask
 
+// Code registers of every channel read back after band-wide writes whose
+// addresses share their low bits, so no write lands in a neighbour. Bands 0
+// and 1 take every channel, bands 2 and 3 the first and the last.
+function automatic bit [26:0] code_pattern(int band, int channel, int which);
+    return 27'h5A5_A5A5 ^ (27'(band) << 23) ^ (27'(channel) << 19) ^ (27'(which) << 17) ^ (27'(channel + 1) * 27'h1_3579);
+endfunction
+
+task automatic check_code_registers();
+    int        chosen [$];
+    bit [31:0] wide [4] = '{32'h0000_2468, 32'h03C3_C3C3, 32'h0555_1111, 32'h000A_BCDE};
+    int        wide_address [4] = '{CHIP_WORD, G1_TAPS, G2_TAPS, LOCK_THRESHOLD};
+    bit [31:0] wide_mask [4] = '{32'hFFFF_FFFF, 32'h07FF_FFFF, 32'h07FF_FFFF, 32'h000F_FFFF};
+
+    for (int b = 0; b < 4; b++) begin
+        chosen.delete();
+        for (int k = 0; k < channels; k++)
+            if (b < 2 || k == 0 || k == channels - 1)
+                chosen.push_back(k);
+        foreach (chosen[i]) begin
+            spi_write(channel_address(b, chosen[i], G2_INIT), code_pattern(b, chosen[i], 0));
+            spi_write(channel_address(b, chosen[i], G2_OUTPUT), code_pattern(b, chosen[i], 1));
+        end
+        if (b < 2)
+            foreach (wide[i])
+                spi_write(band_address(b, wide_address[i]), wide[i] ^ (32'(b) << 3));
+        foreach (chosen[i]) begin
+            expect_read($sformatf("band %0d channel %0d G2_INIT", b, chosen[i]),
+                        channel_address(b, chosen[i], G2_INIT), code_pattern(b, chosen[i], 0));
+            expect_read($sformatf("band %0d channel %0d G2_OUTPUT", b, chosen[i]),
+                        channel_address(b, chosen[i], G2_OUTPUT), code_pattern(b, chosen[i], 1));
+        end
+        if (b < 2)
+            foreach (wide[i])
+                expect_read($sformatf("band %0d register %0h", b, wide_address[i]), band_address(b, wide_address[i]),
+                            (wide[i] ^ (32'(b) << 3)) & wide_mask[i]);
+    end
+endtask
+
 task automatic run_spi_frames();
     bit [31:0] data;
     bit [31:0] first_record;
     bit [31:0] count;
+    int        unlisted [7] = '{'h0D, 'h0F, 'h14, 'h2A, 'h2B, 'h2C, 'h3F};
 
     watchdog_cycles = 200000;
 
@@ -223,6 +262,14 @@ task automatic run_spi_frames();
     // Widths, clamps and reserved bits
     spi_write(REG_EPOCH_PERIOD, 32'hFFFF_FFFF);
     expect_read("EPOCH_PERIOD width", REG_EPOCH_PERIOD, 24'hFF_FFFF);
+
+    // A period with bit 21 set in its last cycle brings no strobe for two
+    // million cycles, so the count must not move while it is in force
+    spi_read(REG_EPOCH_COUNT, count);
+    spi_write(REG_EPOCH_PERIOD, 32'h0020_0801);
+    repeat (4500) @(posedge core_clk);
+    expect_read("EPOCH_COUNT under a long period", REG_EPOCH_COUNT, count);
+    expect_read("EPOCH_PERIOD long", REG_EPOCH_PERIOD, 32'h0020_0801);
     spi_write(REG_CMC_DEPTH, 0);
     expect_read("CMC_DEPTH 0", REG_CMC_DEPTH, 1);
     spi_write(REG_CMC_DEPTH, 25);
@@ -240,6 +287,8 @@ task automatic run_spi_frames();
     spi_write(channel_address(3, channels - 1, G2_OUTPUT), 32'hFFFF_FFFF);
     expect_read("G2_OUTPUT of the last channel", channel_address(3, channels - 1, G2_OUTPUT), 32'h07FF_FFFF);
 
+    check_code_registers();
+
     // Refused accesses
     expect_read("unmapped address", 'h1000, 0);
     check_status("STATUS after an unmapped read", 1 << STATUS_ACCESS_ERROR);
@@ -248,9 +297,30 @@ task automatic run_spi_frames();
     spi_write(band_address(1, BAND_INFO), 32'h5555_5555);
     check_status("STATUS after a write to BAND_INFO", 1 << STATUS_ACCESS_ERROR);
     clear_status();
-    expect_read("channel above CHANNELS", channel_address(0, channels, CARRIER_WORD), 0);
-    check_status("STATUS after a channel above CHANNELS", 1 << STATUS_ACCESS_ERROR);
+    for (int b = 0; b < 4; b++) begin
+        expect_read($sformatf("band %0d channel above CHANNELS", b), channel_address(b, channels, b % 4), 0);
+        check_status("STATUS after a channel above CHANNELS", 1 << STATUS_ACCESS_ERROR);
+        clear_status();
+    end
+    expect_read("band 2 address 0x200", band_address(2, 'h200), 0);
+    check_status("STATUS after band address 0x200", 1 << STATUS_ACCESS_ERROR);
     clear_status();
+
+    // Unlisted chip addresses, among them the three that differ from
+    // CHIP_ID's neighbours LOG_COUNT, LOG_DATA and ALARM in bit 5 alone
+    foreach (unlisted[i]) begin
+        expect_read($sformatf("unlisted chip address %02h", unlisted[i]), unlisted[i], 0);
+        check_status($sformatf("STATUS after unlisted address %02h", unlisted[i]), 1 << STATUS_ACCESS_ERROR);
+        clear_status();
+    end
+    spi_write('h2C, 32'h0000_0077);
+    check_status("STATUS after a write to an unlisted address", 1 << STATUS_ACCESS_ERROR);
+    clear_status();
+
+    // A write to a read-only chip register is dropped without an error
+    spi_write(REG_CHIP_ID, 32'h1234_5678);
+    check_status("STATUS after a write to CHIP_ID", 0);
+    expect_read("CHIP_ID after a write to it", REG_CHIP_ID, 32'h434D_4301);
 
     // A frame cut short makes no access, and the next one is served
     spi_write(REG_SD_THRESHOLD, 32'h0000_2222);
@@ -519,6 +589,87 @@ task automatic run_held_access();
     sweep_held(0, 2, 50, 76, 51, 84);
     clear_status();
     check_status("STATUS at the end", 0);
+
+    restart_three_edges();
+    check_twin_channels();
+endtask
+
+// A clock that returns for exactly 12 samples gives 3 edges of the divided
+// clock, whatever its phase, one short of the 4 that release the hold. The
+// band must stay held through and after them.
+task automatic restart_three_edges();
+    bit [31:0] data;
+    longint    start;
+    longint    first_sample;
+    stop_adc(1);
+    repeat (110) @(posedge core_clk);
+    align_frame();
+    start = cycle;
+    fork
+        spi_read_now(REG_STATUS, data);
+        begin
+            while (cycle < start + ACCESS_POINT - 66)
+                @(posedge core_clk);
+            first_sample = adc_samples[1];
+            start_adc_now(1, adc_offset_ps[1]);
+
+            // The source has already passed its own stop test when the 11th
+            // sample ends, so it makes the 12th before it stops
+            wait (adc_samples[1] == first_sample + 11);
+            stop_adc(1);
+        end
+    join
+    expect_equal("STATUS after 3 edges of band 1's divided clock", data, 32'h2);
+    start_adc_now(1, adc_offset_ps[1]);
+    repeat (150) @(posedge core_clk);
+    check_status("STATUS after band 1's clock returned", 0);
+endtask
+
+// Channels of one band with the same configuration, enabled by one write,
+// see the same samples, so their closed loops must produce the same words.
+// Band 1 pairs an even and an odd channel, which take different solver
+// lanes. Band 2 uses a 27-stage G1 with output taps at stages 22 and up.
+task automatic check_twin_channels();
+    int        twins [2][3] = '{'{0, 1, 2}, '{0, 2, 4}};
+    int        band;
+    bit [31:0] first [2];
+    bit [31:0] data;
+    bit        moved;
+
+    spi_write(REG_EPOCH_PERIOD, 2048);
+    for (int t = 0; t < 2; t++) begin
+        band = t + 1;
+        spi_write(band_address(band, PLL_GAIN), (2 << 16) | 60);
+        spi_write(band_address(band, DLL_GAIN), (3 << 16) | 500);
+        spi_write(band_address(band, G1_TAPS), 27'h480_0021);
+        spi_write(band_address(band, G1_INIT), 27'h2B4_D1E5);
+        spi_write(band_address(band, G1_OUTPUT), 27'h4C0_0100);
+        spi_write(band_address(band, G1_LENGTH), 10000);
+        spi_write(band_address(band, CODE_LENGTH), 10230);
+        spi_write(band_address(band, LOOP_CLOSE), all_channels());
+        for (int i = 0; i < 3; i++)
+            spi_write(channel_address(band, twins[t][i], CODE_WORD), 32'h4000_0000);
+        spi_write(band_address(band, CHANNEL_ENABLE), all_channels());
+    end
+    repeat (3 * 2048) @(posedge core_clk);
+
+    for (int t = 0; t < 2; t++) begin
+        band  = t + 1;
+        moved = 0;
+        for (int i = 0; i < 3; i++) begin
+            for (int w = 0; w < 2; w++) begin
+                spi_read(channel_address(band, twins[t][i], w == 0 ? CARRIER_WORD : CODE_WORD), data);
+                if (i == 0)
+                    first[w] = data;
+                else
+                    expect_equal($sformatf("band %0d channel %0d %s beside its twin", band, twins[t][i],
+                                           w == 0 ? "CARRIER_WORD" : "CODE_WORD"), data, first[w]);
+            end
+        end
+        moved = (first[0] != 0) && (first[1] != 32'h4000_0000);
+        if (!moved)
+            fail($sformatf("band %0d twin loops left their words at %08h and %08h", band, first[0], first[1]));
+    end
 endtask
 
 // ============================================================================
@@ -808,6 +959,152 @@ task automatic run_resets();
     spi_read(REG_LOG_DATA, record);
     expect_equal("record fields after the resets", record[23:15], {4'd15, 2'd3, 3'd0});
     expect_read("ALARM after the resets", REG_ALARM, 4'b1000);
+
+    scan_mode_frame();
+    reset_with_stopped_clock();
+    evaluation_timing();
+endtask
+
+// The pins are updated once every band that is not held has delivered. All
+// bands run the same channels on sample clocks of the same frequency, so
+// holding band 3 must not move the update by more than a few cycles.
+// SLOT_CONFIG[0] toggles between epochs, so band 0 alternates between
+// three and two valid lanes and pin 3 changes at every update.
+task automatic wait_alarm_change(output longint when);
+    longint limit;
+    bit [3:0] previous_pins;
+    previous_pins = alarm;
+    limit  = cycle + 3000;
+    while (alarm === previous_pins && cycle < limit)
+        @(posedge core_clk);
+    if (alarm === previous_pins)
+        fail("alarm pins did not change for 3000 cycles");
+    when = cycle;
+endtask
+
+task automatic evaluation_timing();
+    longint change [5];
+
+    spi_write(REG_EPOCH_PERIOD, 2048);
+    spi_write(band_address(0, CHANNEL_ENABLE), 3'b111);
+    for (int k = 0; k < 3; k++)
+        spi_write(REG_SLOT_CONFIG + k, 10'h001);
+    spi_write(REG_CONTROL, 1);
+    repeat (5 * 2048) @(posedge core_clk);
+
+    // Band 3 is held for the third update and back for the fourth
+    for (int i = 0; i < 5; i++) begin
+        spi_write(REG_SLOT_CONFIG, (i % 2 == 0) ? 10'h000 : 10'h001);
+        if (i == 2)
+            spi_write(REG_SOFT_RESET, 4'b1000);
+        if (i == 3)
+            spi_write(REG_SOFT_RESET, 0);
+        wait_alarm_change(change[i]);
+        repeat (100) @(posedge core_clk);
+    end
+    $display("pin updates at cycles %0d %0d %0d %0d %0d", change[0], change[1], change[2], change[3], change[4]);
+    // An update that raises pin 3 comes earlier in the epoch than one that
+    // clears it, so updates of the same kind, two epochs apart, are compared
+    for (int i = 2; i < 5; i++)
+        if (change[i] - change[i - 2] < 4096 - 12 || change[i] - change[i - 2] > 4096 + 12)
+            fail($sformatf("pin updates %0d cycles apart across a change of band 3's hold", change[i] - change[i - 2]));
+    spi_write(REG_CONTROL, 0);
+endtask
+
+// A core clock edge with every sample clock low, so that switching the test
+// clock multiplexers makes no edge of its own
+task automatic quiet_clock_point();
+    for (int tries = 0; tries < 40; tries++) begin
+        @(negedge core_clk);
+        #500;
+        if (!adc_clk[0] && !adc_clk[1] && !adc_clk[2] && !adc_clk[3])
+            return;
+    end
+endtask
+
+// In scan mode the SPI frame logic and every sample domain run on core_clk,
+// and spi_cs_n resets nothing. One read frame is clocked by core_clk, then
+// the sample counts of bands 0 and 1, which share a clock phase, must agree.
+task automatic scan_mode_frame();
+    bit [55:0] bits;
+    bit [63:0] captured;
+    bit [31:0] data;
+    bit [31:0] count [2];
+
+    spi_write(REG_EPOCH_PERIOD, 24'hFF_FFFF);
+    repeat (800) @(posedge core_clk);
+
+    bits = {1'b1, 15'(REG_CHIP_ID), 40'h0};
+    captured = '0;
+    quiet_clock_point();
+    judge_outputs = 0;
+    spi_cs_n  = 1'b0;
+    spi_mosi  = bits[55];
+    test_mode = 1'b1;
+    for (int i = 0; i < 56; i++) begin
+        @(posedge core_clk);
+        captured = {captured[62:0], spi_miso};
+        #(core_ps / 4);
+        spi_mosi = (i < 55) ? bits[54 - i] : 1'b0;
+    end
+    repeat (4) @(posedge core_clk);
+    quiet_clock_point();
+    test_mode = 1'b0;
+    spi_mosi  = 1'b0;
+    #(2 * SCK_HALF_PS);
+    clear_core_edge();
+    spi_cs_n = 1'b1;
+    #(2 * SCK_HALF_PS);
+    judge_outputs = 1;
+
+    data = captured[31:0];
+    if (data == 32'hFFFF_FFFF) begin
+        check_status("STATUS after a late read in scan mode", 1 << STATUS_LATE_READ);
+    end else begin
+        expect_equal("CHIP_ID read in scan mode", data, 32'h434D_4301);
+        check_status("STATUS after a read in scan mode", 0);
+    end
+    clear_status();
+
+    // A strobe at once, since the count is past the new period
+    spi_write(REG_EPOCH_PERIOD, 2048);
+    repeat (700) @(posedge core_clk);
+    spi_read(band_address(0, LATCH_COUNT), count[0]);
+    spi_read(band_address(1, LATCH_COUNT), count[1]);
+    if (count[0] == 0)
+        fail("LATCH_COUNT of band 0 is 0 after the scan mode frame");
+    expect_equal("band 1 LATCH_COUNT beside band 0 after scan mode", count[1], count[0]);
+endtask
+
+// rst_n while band 2 has lost its clock, with the clock back 28 cycles into
+// the first frame, early enough that the divided clock is seen before the
+// 64-cycle gap. The activity hold is cleared by rst_n, so the band leaves
+// reset after its two sample edges and the synchronizers, well before the
+// 4 edges of the divided clock that would release a hold.
+task automatic reset_with_stopped_clock();
+    bit [31:0] data;
+    stop_adc(2);
+    repeat (100) @(posedge core_clk);
+    judge_outputs = 0;
+    clear_core_edge();
+    rst_n = 1'b0;
+    #(100000);
+    @(posedge core_clk);
+    #1000;
+    rst_n = 1'b1;
+    reset_bench_state();
+    @(posedge core_clk);
+    #1000;
+    judge_outputs = 1;
+    fork
+        spi_read_now(REG_STATUS, data);
+        begin
+            repeat (28) @(posedge core_clk);
+            start_adc_now(2, adc_offset_ps[2]);
+        end
+    join
+    expect_equal("STATUS after rst_n with band 2's clock back", data, 0);
+    expect_read("band 2 after rst_n with its clock back", band_address(2, BAND_INFO), band_info_value());
 endtask
 
 // ============================================================================
@@ -820,10 +1117,13 @@ task automatic run_cmc_depth();
 
     configure_band(0, '{1, -2, 3, 0});
     configure_band(1, '{2, -1, 0, 5});
+    configure_band(3, '{0, 0, 0, 0});
     spi_write(band_address(1, CODE_RATIO), 1540);
     reference.bands.code_ratio[1] = 1540;
+    spi_write(band_address(3, CODE_RATIO), 40000);
+    reference.bands.code_ratio[3] = 40000;
     for (int k = 0; k < 4; k++)
-        write_chip(REG_SLOT_CONFIG + k, 10'h013);
+        write_chip(REG_SLOT_CONFIG + k, 10'h01B);
     write_chip(REG_CMC_DEPTH, 2);
     write_chip(REG_CMC_THRESHOLD, 119);
 
@@ -832,11 +1132,19 @@ task automatic run_cmc_depth();
     next_window();
     set_enable(0, 4'hF);
     set_enable(1, 4'hF);
-    idle_epochs(4);
+    next_window();
+    set_enable(3, 4'hF);
+    idle_epochs(3);
 
     // A code jump of 3 x 84 samples at ratio 1540 saturates the record
     next_window();
     word_jump(1, 2, 1, 3, 21);
+    idle_epochs(3);
+
+    // A ratio with bit 15 set: 84 samples of one code unit on band 3 channel 1
+    // give 40000 x 84 / 16 = 210000, a change of 13392 modulo 2^16
+    next_window();
+    word_jump(3, 1, 1, 1, 21);
     idle_epochs(3);
 
     // N = 1, then N = 5 on channels that are deep enough
@@ -911,6 +1219,7 @@ task automatic run_log();
         for (int k = 0; k < channels; k++)
             dopplers.push_back((k % 2 == 0) ? k + 1 + b : -(k + 1));
         configure_band(b, dopplers);
+        spi_write(band_address(b, LOOP_CLOSE), all_channels());
     end
     for (int k = 0; k < channels; k++)
         write_chip(REG_SLOT_CONFIG + k, 10'h00F);
@@ -952,4 +1261,12 @@ task automatic run_log();
     repeat (6)
         read_log_record();
     check_log_count();
+
+    // The loops are closed with zero gains, so every update must leave the
+    // words exactly as written
+    for (int b = 0; b < 4; b++) begin
+        expect_read($sformatf("band %0d CARRIER_WORD under a zero-gain loop", b), channel_address(b, 1, CARRIER_WORD),
+                    (2048 - 2) << 20);
+        expect_read($sformatf("band %0d CODE_WORD under a zero-gain loop", b), channel_address(b, 1, CODE_WORD), 0);
+    end
 endtask
