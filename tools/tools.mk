@@ -126,3 +126,207 @@ unit-tests:
 	  +bad_reference > $(BUILD)/unit/wrap_bad.log 2>&1; then \
 	  echo "unit bench passed a spoiled reference"; exit 1; fi
 	@echo "unit bench fails on a spoiled reference, as it must"
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state simulations
+# ----------------------------------------------------------------------------
+
+SIM_CHECKS := $(BUILD)/sim_checks
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
+               RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+BAND_NETLIST := $(BUILD)/cmc_band/handoff/cmc_band.v
+CHIP_NETLIST := $(BUILD)/cmc_chip/handoff/cmc_chip.v
+
+# Four states from X, with the cells' specify blocks off
+SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# $(1) top, $(2) chains, $(3) netlists with the top level last, $(4) name: chain
+# lengths and polarities traced from the netlist into $(4)_chains.f
+define SCAN_TRACE
+rm -f $(SIM_CHECKS)/$(4)_chains.f; \
+python3 scripts/scan_chains.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+  $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--cells $(model)) \
+  --args $(SIM_CHECKS)/$(4)_chains.f > $(SIM_CHECKS)/$(4)_trace.txt 2>&1; \
+  status=$$?; sed 's/^/$(4) trace: /' $(SIM_CHECKS)/$(4)_trace.txt; [ $$status -eq 0 ]
+endef
+
+# $(1) defines, $(2) netlists, $(3) chain lengths, $(4) log: passes on exit 0 and
+# the bench's summary line alone
+define SCAN_SIM
+$(SIM_CHECK_RUN) $(1) tb/scan_shift_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODELS) \
+  --top scan_shift_tb -f $(3) > $(4) 2>&1; status=$$?; \
+  grep -E "^chain |scan shift:" $(4) || tail -20 $(4); \
+  [ $$status -eq 0 ] && grep -q "^scan shift: .* PASS" $(4)
+endef
+
+scan-shift: $(BAND_NETLIST) $(CHIP_NETLIST)
+	@mkdir -p $(SIM_CHECKS)
+	@$(call SCAN_TRACE,cmc_band,2,$(BAND_NETLIST),band)
+	@echo "band netlist:"
+	@$(call SCAN_SIM,,$(BAND_NETLIST),$(SIM_CHECKS)/band_chains.f,$(SIM_CHECKS)/scan_band.log)
+	@$(call SCAN_TRACE,cmc_chip,10,$(BAND_NETLIST) $(CHIP_NETLIST),chip)
+	@echo "chip netlist, spi_cs_n high:"
+	@$(call SCAN_SIM,-DCHIP,$(CHIP_NETLIST) $(BAND_NETLIST),$(SIM_CHECKS)/chip_chains.f,$(SIM_CHECKS)/scan_chip.log)
+
+# A band netlist copy with one chain cut by tests/cases/scan_chain_break.sed must
+# fail both the trace and the simulation with the intact netlist's lengths
+scan-shift-bad: $(BAND_NETLIST)
+	@mkdir -p $(SIM_CHECKS)/broken
+	@$(call SCAN_TRACE,cmc_band,2,$(BAND_NETLIST),band)
+	@sed -f tests/cases/scan_chain_break.sed $(BAND_NETLIST) > $(SIM_CHECKS)/broken/cmc_band.v
+	@if cmp -s $(BAND_NETLIST) $(SIM_CHECKS)/broken/cmc_band.v; then \
+	  echo "scan shift: the break found nothing to change in the netlist"; exit 1; fi
+	@if $(call SCAN_TRACE,cmc_band,2,$(SIM_CHECKS)/broken/cmc_band.v,broken); then \
+	  echo "scan shift: the trace passed a broken chain"; exit 1; fi
+	@if $(call SCAN_SIM,,$(SIM_CHECKS)/broken/cmc_band.v,$(SIM_CHECKS)/band_chains.f,$(SIM_CHECKS)/scan_broken.log); then \
+	  echo "scan shift: the simulation passed a broken chain"; exit 1; fi
+	@echo "scan shift fails on a broken chain, as it must"
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# $(1) design files, $(2) plusargs, $(3) log: passes on exit 0 and the summary line
+define FOUR_STATE_SIM
+$(SIM_CHECK_RUN) -Irtl -Itb --timescale 1ps/1ps tb/four_state_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
+  --top four_state_tb $(2) > $(3) 2>&1; status=$$?; \
+  grep -E "four-state:" $(3) || tail -20 $(3); \
+  [ $$status -eq 0 ] && grep -q "^four-state: .* PASS" $(3)
+endef
+
+# The chip's RTL with the kit's SRAM models, then the routed netlists
+four-state: $(BAND_NETLIST) $(CHIP_NETLIST)
+	@mkdir -p $(SIM_CHECKS)
+	@[ -n "$(cmc_chip_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
+	@echo "chip RTL:"
+	@$(call FOUR_STATE_SIM,$(cmc_chip_RTL),,$(SIM_CHECKS)/four_state_rtl.log)
+	@echo "routed netlists:"
+	@$(call FOUR_STATE_SIM,$(CHIP_NETLIST) $(BAND_NETLIST),,$(SIM_CHECKS)/four_state_gate.log)
+
+# An alarm pin forced unknown after reset must fail both runs
+four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST)
+	@mkdir -p $(SIM_CHECKS)
+	@[ -n "$(cmc_chip_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
+	@if $(call FOUR_STATE_SIM,$(cmc_chip_RTL),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_rtl_bad.log); then \
+	  echo "four-state: the RTL run passed an unknown alarm pin"; exit 1; fi
+	@if $(call FOUR_STATE_SIM,$(CHIP_NETLIST) $(BAND_NETLIST),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_gate_bad.log); then \
+	  echo "four-state: the netlist run passed an unknown alarm pin"; exit 1; fi
+	@echo "four-state simulation fails on an unknown alarm pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Flat timing, insertion delay and skew of the chip
+# ----------------------------------------------------------------------------
+
+TIMING_DIR = $(BUILD)/timing_checks
+
+# Limits of the clock trees
+INSERTION_LIMIT_NS   ?= 6.0
+CORE_SKEW_LIMIT_NS   ?= 0.7
+SAMPLE_SKEW_LIMIT_NS ?= 0.6
+
+# ----------------------------------------------------------------------------
+# Flat chip
+# ----------------------------------------------------------------------------
+
+FLAT_CHIP_VIEWS = $(BUILD)/cmc_chip/handoff
+FLAT_BAND_VIEWS = $(BUILD)/cmc_band/handoff
+FLAT_INPUTS     = $(FLAT_CHIP_VIEWS)/cmc_chip.v $(FLAT_CHIP_VIEWS)/cmc_chip.spef \
+                  $(FLAT_BAND_VIEWS)/cmc_band.v $(FLAT_BAND_VIEWS)/cmc_band.spef \
+                  flow/cmc_chip/cmc_chip.sdc scripts/flat_design.tcl
+
+FLAT_SRAMS     = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist
+FLAT_IO_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+FLAT_SLOW_LIBS = $(STDCELL_SLOW_LIB) $(FLAT_IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FLAT_FAST_LIBS = $(STDCELL_FAST_LIB) $(FLAT_IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# $(1) band SPEF: the session's inputs, with the corner and mode in the shell
+# variables corner and mode. One corner a session, because several corners in
+# one session mix their clock latencies.
+define FLAT_ENV
+case $$corner in \
+  slow) libs="$(FLAT_SLOW_LIBS)";; \
+  fast) libs="$(FLAT_FAST_LIBS)";; \
+esac; \
+FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+FLAT_CHIP_NETLIST=$(FLAT_CHIP_VIEWS)/cmc_chip.v FLAT_CHIP_SPEF=$(FLAT_CHIP_VIEWS)/cmc_chip.spef \
+FLAT_BAND_NETLIST=$(FLAT_BAND_VIEWS)/cmc_band.v FLAT_BAND_SPEF=$(1) \
+FLAT_SDC=flow/cmc_chip/cmc_chip.sdc \
+INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) CORE_SKEW_LIMIT_NS=$(CORE_SKEW_LIMIT_NS) \
+SAMPLE_SKEW_LIMIT_NS=$(SAMPLE_SKEW_LIMIT_NS)
+endef
+
+# $(1) script, $(2) log prefix, $(3) grep prefix: every corner and mode runs,
+# then the target fails if any of them failed or left no verdict
+define FLAT_CHECK
+@mkdir -p $(TIMING_DIR); status=0; \
+md5sum $(FLAT_INPUTS) > $(TIMING_DIR)/$(2)_inputs.md5; \
+for corner in slow fast; do for mode in $(cmc_chip_MODES); do \
+  log=$(TIMING_DIR)/$(2)_$${corner}_$$mode.log; \
+  ( $(call FLAT_ENV,$(FLAT_BAND_VIEWS)/cmc_band.spef) $(call PNR_RUN,$(1),$$log) ) > /dev/null || status=1; \
+  grep "^$(3):" $$log; \
+  grep -q "^$(3): PASS $$corner $$mode$$" $$log || { echo "$(3): $$corner $$mode failed, see $$log"; status=1; }; \
+done; done; \
+md5sum --check --quiet $(TIMING_DIR)/$(2)_inputs.md5 || { echo "$(3): inputs changed during the run"; status=1; }; \
+exit $$status
+endef
+
+.PHONY: cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad
+
+# Setup and hold of the routed chip and its four bands timed flat
+cmc_chip-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call FLAT_CHECK,scripts/flat_timing.tcl,flat,flat)
+
+# Insertion delay and skew of every clock from its pad
+cmc_chip-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
+	$(call FLAT_CHECK,scripts/clock_skew.tcl,skew,clock)
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+
+# One sample-clock leaf net of the band with its resistance scaled up, which
+# delays a cluster of channel flip-flops by several nanoseconds
+SPOIL_PIN    = g_channel[0].u_channel.code_acc[0]$$_DFF_PP0_/CLK
+SPOIL_FACTOR = 25000
+
+$(TIMING_DIR)/cmc_band_bad.spef: $(FLAT_BAND_VIEWS)/cmc_band.spef scripts/spoil_spef.tcl tools/timing_checks.mk
+	@mkdir -p $(TIMING_DIR)
+	tclsh scripts/spoil_spef.tcl $< $@ '$(SPOIL_PIN)' $(SPOIL_FACTOR)
+
+# Both checks must fail on the spoiled band, on the sample clocks that pass
+# on the real one
+cmc_chip-flat-timing-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TIMING_DIR)/cmc_band_bad.spef
+	@corner=slow; mode=func; log=$(TIMING_DIR)/flat_bad.log; \
+	if $(call FLAT_ENV,$(TIMING_DIR)/cmc_band_bad.spef) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; then \
+	  echo "flat timing passed a band with a spoiled clock net"; exit 1; fi; \
+	grep "^flat: slow func hold wns" $$log; \
+	grep "^flat: slow func hold group adc.*FAIL" $$log \
+	  || { echo "flat timing missed the spoiled sample clock"; exit 1; }
+
+cmc_chip-skew-bad: $(FLAT_INPUTS) scripts/clock_skew.tcl $(TIMING_DIR)/cmc_band_bad.spef
+	@corner=slow; mode=func; log=$(TIMING_DIR)/skew_bad.log; \
+	if $(call FLAT_ENV,$(TIMING_DIR)/cmc_band_bad.spef) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/clock_skew.tcl > $$log 2>&1; then \
+	  echo "skew check passed a band with a spoiled clock net"; exit 1; fi; \
+	grep "^clock: slow func adc.* insertion .*FAIL" $$log \
+	  || { echo "insertion check missed the spoiled sample clock"; exit 1; }; \
+	grep "^clock: slow func adc.* skew .*FAIL" $$log \
+	  || { echo "skew check missed the spoiled sample clock"; exit 1; }
