@@ -41,6 +41,31 @@ proc scan_clock_root {net} {
     return deep
 }
 
+# A register whose clock passes an odd number of inverters takes the falling edge
+proc scan_falling {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set falling 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $falling
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_mux2* $master]} {
+            return $falling
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set falling [expr {!$falling}]
+        }
+        set input [[$driver getInst] findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $falling
+        }
+        set net [$input getNet]
+    }
+    return $falling
+}
+
 proc scan_net_of {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -125,10 +150,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last  [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $ordered [expr {2 * $first}] [expr {2 * $last + 1}]]
 
-    # A chain may not end on a synchronizer's first stage: the last register that may
-    # end it moves to the end
+    # A chain may not end on a synchronizer's first stage, nor on a falling-edge
+    # register, which would leave its scan output half a cycle: the last register
+    # that may end it moves to the end
     for {set tail [expr {[llength $members] - 2}]} {$tail >= 0} {incr tail -2} {
-        set barred 0
+        set barred [scan_falling [lindex $members $tail]]
         foreach pattern $no_end_patterns {
             if {[string match $pattern [[lindex $members $tail] getName]]} {
                 set barred 1
