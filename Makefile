@@ -130,6 +130,7 @@ LEVELS += $(1)
 $(1)_WORK    := $(abspath $(BUILD)/$(1)/orfs)
 $(1)_RESULTS := $$($(1)_WORK)/results/ihp-sg13g2/$(1)/base
 $(1)_VIEWS   ?= $(BUILD)/$(1)/views
+$(1)_VIEW_CORNERS ?= slow fast typ
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-handoff $(1)-route-picture $(1)-hold $(1)-hold-bad $(1)-signoff
@@ -238,13 +239,13 @@ $(call layout_to,$(1),6_1_fill,$(ROUTE_STAGES))
 # abstract and one timing view a corner, each corner in a session of its own
 $(1)-handoff: $(1)-route
 	@$$(call LAYOUT_FINISH,$(1))
-	@mkdir -p $(BUILD)/$(1)/handoff
+	@rm -rf $(BUILD)/$(1)/handoff && mkdir -p $(BUILD)/$(1)/handoff
 	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
 	@cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/handoff/$(1).def
 	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
 	@cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
 	@cp $$($(1)_SDC) $(BUILD)/$(1)/handoff/$(1).sdc
-	@for corner in slow fast typ; do \
+	@for corner in $$($(1)_VIEW_CORNERS); do \
 	  case $$$$corner in \
 	    slow) libs="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)";; \
 	    fast) libs="$(STDCELL_FAST_LIB) $$($(1)_FAST_LIBS)";; \

@@ -7,7 +7,8 @@ design  = "designs/cmc_chip.json"
 
 [files]
 synth = "build/cmc_chip/synth/netlist.v"
-def   = "build/cmc_chip/def/3_place.def"
+def   = "build/cmc_chip/handoff/cmc_chip.def"
+gds   = "build/cmc_chip/gds/cmc_chip.gds"
 
 # ----------------------------------------------------------------------------
 # Modes and corners
@@ -44,11 +45,27 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # The band partition by the views written from its own layout
 [[macro]]
 name = "cmc_band"
-lef  = "build/cmc_band/views/cmc_band.lef"
-lib  = { slow = "build/cmc_band/views/cmc_band_slow.lib", typical = "build/cmc_band/views/cmc_band_typ.lib", fast = "build/cmc_band/views/cmc_band_fast.lib" }
+lef  = "build/cmc_band/handoff/cmc_band.lef"
+gds  = "build/cmc_band/handoff/cmc_band.gds"
+lib  = { slow = "build/cmc_band/handoff/cmc_band_slow.lib", typical = "build/cmc_band/handoff/cmc_band_typ.lib", fast = "build/cmc_band/handoff/cmc_band_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The pad ring's cells and bond pads as the layout flow's platform gives
+# them. The I/O library's LEF comes with its corner cell, and the bond pad,
+# which is metal only, has a view and a model of its own.
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "flow/cmc_chip/views/bondpad_70x70.lib"
+model = "flow/cmc_chip/views/bondpad_70x70.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -60,10 +77,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
-# Scan pads: the tester's strobe sits 2 ns after the core_clk pad edge
+# Scan pads: the tester drives them 8 to 12 ns after the core_clk pad edge
 [[timing.port]]
 name     = ["scan_in*"]
-input_ns = [2.0, 4.0]
+modes    = ["scan_shift"]
+input_ns = [8.0, 12.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -91,13 +109,20 @@ load_ff   = 10000
 [[timing.port]]
 name     = ["spi_mosi"]
 modes    = ["scan_shift"]
-input_ns = [2.0, 16.0]
+input_ns = [8.0, 12.0]
 
 [[timing.port]]
 name      = ["spi_miso"]
 modes     = ["scan_shift"]
 output_ns = [0.0, 8.0]
 load_ff   = 10000
+
+# The output pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) lie
+# below the specification's 10 pF board load, while their delay tables reach
+# 15 pF (30 pF for the 30 mA pad), so these pins are held to the tables' range
+[[timing.macro_pin]]
+name   = ["u_pad_ring.u_pad_alarm_*/pad", "u_pad_ring.u_pad_scan_out_*/pad", "u_pad_ring.u_pad_spi_miso/pad"]
+reason = "the board load of 10 pF is above the output pads' own capacitance and slew limits and within their delay tables"
 
 # ----------------------------------------------------------------------------
 # Scan

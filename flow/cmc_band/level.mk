@@ -21,6 +21,9 @@ cmc_band_SCAN_ENABLE   := scan_en
 cmc_band_SCAN_OUTPUTS  := scan_out
 cmc_band_CHECK_TARGETS := flow/cmc_band/targets.tcl
 
+# The chip reads the band by the views of its routed layout
+cmc_band_VIEWS := $(BUILD)/cmc_band/handoff
+
 # Hook files by the stage that first runs them
 cmc_band_STAGE_FILES_2_1_floorplan        := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl
 cmc_band_STAGE_FILES_2_2_floorplan_macro  := flow/scripts/macro_place.tcl

@@ -124,10 +124,10 @@ if {$mode ne "scan_shift"} {
     set_output_delay -clock spi_sck -max 8.0 [get_ports spi_miso]
     set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 } else {
-    # The SPI flip-flops run on core_clk in shift, so the pins keep their
-    # budgets against it
-    set_input_delay  -clock core_clk -max 16.0 [get_ports spi_mosi]
-    set_input_delay  -clock core_clk -min 2.0  [get_ports spi_mosi]
+    # The SPI flip-flops run on core_clk in shift, where the tester drives
+    # spi_mosi in the same window as the scan inputs
+    set_input_delay  -clock core_clk -max 12.0 [get_ports spi_mosi]
+    set_input_delay  -clock core_clk -min 8.0  [get_ports spi_mosi]
     set_output_delay -clock core_clk -max 8.0  [get_ports spi_miso]
     set_output_delay -clock core_clk -min 0.0  [get_ports spi_miso]
 
@@ -158,17 +158,18 @@ if {$mode ne "scan_shift"} {
 # Scan ports
 # ============================================================================
 
-set scan_inputs [get_ports {scan_in[*]}]
-if {$mode ne "func"} {
-    lappend scan_inputs {*}[get_ports scan_en]
+# The tester drives the scan inputs 8 to 12 ns after the core_clk pad edge
+# in shift, so the 4 ns insertion of the tree needs no hold delay on them.
+# Outside shift they are bounded below.
+if {$mode eq "scan_shift"} {
+    set_input_delay -clock core_clk -max 12.0 [get_ports {scan_in[*] scan_en}]
+    set_input_delay -clock core_clk -min 8.0  [get_ports {scan_in[*] scan_en}]
 }
-set_input_delay -clock core_clk -max 4.0 $scan_inputs
-set_input_delay -clock core_clk -min 2.0 $scan_inputs
 
 set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0  [get_ports {scan_out[*]}]
 
-if {$mode eq "func"} {
+if {$mode ne "scan_shift"} {
     # scan_en is held at 0 in func, so every scan multiplexer passes its
     # functional input and scan_in reaches no register. The band's timing
     # view cannot carry that case analysis and keeps its scan arcs into the

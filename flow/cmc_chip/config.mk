@@ -7,7 +7,7 @@ CHIP_DIR  := $(CMC_ROOT)/flow/cmc_chip
 SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HIST_RAM  := RM_IHPSG13_1P_256x64_c2_bm_bist
 LOG_RAM   := RM_IHPSG13_1P_256x32_c2_bm_bist
-BAND_VIEWS ?= $(CMC_ROOT)/build/cmc_band/views
+BAND_VIEWS ?= $(CMC_ROOT)/build/cmc_band/handoff
 
 # ----------------------------------------------------------------------------
 # Design
@@ -74,3 +74,71 @@ export GPL_TIMING_DRIVEN = 1
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export POST_CTS_TCL = $(CHIP_DIR)/tree_repair.tcl
+export TREE_SDC     = $(SDC_FILE)
+
+# The builder balances the band core_clk pins by the clock tree path of the
+# band's timing view, so the spine's registers wait for the band's own tree.
+# The fanout limit of 8 binds clock nets too, and the buffer distance is the
+# builder's floor of 40 rows.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 151.2
+export CTS_MAX_SKEW     = 0.2
+export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -buf_list "$(CTS_BUF_LIST)" \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# Repair waits until the constraints have been read against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAMs' input hold needs margin at the slow corner. Sign-off reads the
+# slow corner with the extraction's largest RC, which cost the spine's long
+# register read paths 0.2 ns against the flow's own extraction.
+export TREE_HOLD_MARGIN  = 0.1
+export TREE_SETUP_MARGIN = 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(CHIP_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_DIR)/route_hold.tcl
+
+# The spine's cell strips carry its east to west wiring on Metal3 and Metal5
+# alone, and a larger Metal3 reserve left them short of tracks. TopMetal1 has
+# two or three tracks a gcell, so any reserve there takes a whole track from
+# the crossings at the SRAM row's edges.
+export ROUTE_LAYER_ADJUSTMENTS      = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# The last overflow sits at the SRAM row's edges, where only TopMetal1 runs
+# upright over the SRAMs, and it was still falling when 30 rounds ended
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(CHIP_DIR)/route_repair.tcl
+
+# Decap cells break Metal1 spacing next to some cells, so rows get plain fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(CHIP_DIR)/final_setup.tcl
+
+# The merge takes the band from its own routed GDS
+BAND_GDS ?= $(BAND_VIEWS)/cmc_band.gds
+export ADDITIONAL_GDS += $(BAND_GDS)

@@ -28,6 +28,9 @@ cmc_chip_MODES         := func scan_shift
 cmc_chip_CLOCKS        := core_clk adc0_clk adc1_clk adc2_clk adc3_clk spi_sck
 cmc_chip_SCAN_ENABLE   := scan_en
 
+# The chip is the top, so its hand-off has no abstract or timing views
+cmc_chip_VIEW_CORNERS  :=
+
 # Hook files by the stage that first runs them; the band outline sets the floorplan
 cmc_chip_STAGE_FILES_2_1_floorplan        := flow/cmc_chip/geometry.tcl flow/cmc_chip/floorplan.tcl \
                                              flow/cmc_chip/pad_ring.tcl flow/scripts/scan_swap.tcl \
@@ -36,15 +39,43 @@ cmc_chip_STAGE_FILES_2_2_floorplan_macro  := flow/cmc_chip/macros.tcl
 cmc_chip_STAGE_FILES_2_3_floorplan_tapcell := flow/cmc_chip/rows.tcl
 cmc_chip_STAGE_FILES_2_4_floorplan_pdn    := flow/cmc_chip/grid.tcl
 cmc_chip_STAGE_FILES_3_1_place_gp_skip_io := flow/cmc_chip/stitch.tcl flow/scripts/scan_stitch.tcl
+cmc_chip_STAGE_FILES_4_1_cts              := flow/cmc_chip/tree_repair.tcl flow/cmc_chip/flow_constraints.tcl \
+                                             flow/cmc_chip/shift_hold.tcl \
+                                             $(cmc_band_VIEWS)/cmc_band_slow.lib $(cmc_band_VIEWS)/cmc_band_fast.lib
+cmc_chip_STAGE_FILES_5_1_grt              := flow/cmc_chip/route_setup.tcl flow/cmc_chip/route_hold.tcl \
+                                             flow/scripts/global_route_setup.tcl
+cmc_chip_STAGE_FILES_5_2_route            := flow/cmc_chip/route_repair.tcl flow/scripts/route_eco.tcl
 
 $(eval $(call level_flow,cmc_chip))
 
 # Synthesis times the band by its slow view
 $(BUILD)/cmc_chip/synth/netlist.v: $(cmc_band_VIEWS)/cmc_band_slow.lib
 
-# The band's views come from its placed layout
+# The band's views come from its routed layout
 $(cmc_band_VIEWS)/cmc_band_slow.lib:
-	$(MAKE) --no-print-directory cmc_band-views
+	$(MAKE) --no-print-directory cmc_band-handoff
 
 # CI: the bench checks, and the constraints on the synthesized chip
 CI_TARGETS += cmc_chip-bench cmc_chip-early-synth
+
+# ----------------------------------------------------------------------------
+# Seal ring and fill
+# ----------------------------------------------------------------------------
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r
+
+# The kit's seal ring goes into the top cell of the merged GDS, and the
+# fill after it
+.PHONY: cmc_chip-gds
+cmc_chip-gds: cmc_chip-route
+	@$(call LAYOUT_FINISH,cmc_chip)
+	@mkdir -p $(BUILD)/cmc_chip/gds
+	@set -- $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
+	  $(cmc_chip_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT_RUN) $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd input=$(cmc_chip_RESULTS)/6_final.gds -rd output=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
+	  -rd width=$$1 -rd height=$$2 > $(BUILD)/cmc_chip/gds/sealring.log 2>&1 \
+	  || { tail -20 $(BUILD)/cmc_chip/gds/sealring.log; exit 1; }
+	@cp $(BUILD_REAL)/cmc_chip/gds/sealed.gds $(BUILD_REAL)/cmc_chip/gds/cmc_chip.gds
+	@ls -l $(BUILD)/cmc_chip/gds/cmc_chip.gds

@@ -1,0 +1,47 @@
+# ============================================================================
+# route_repair.tcl: nets left with markers, routed again lower
+# ============================================================================
+
+# Over the SRAMs TopMetal1 is the only upright layer, and a net whose vias
+# land there close together can keep a spacing marker of its own through
+# every round. Each net that the router leaves with a marker is routed again
+# on Metal2 to Metal5, where it goes round the SRAM through a gap.
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set marked {}
+if {[file exists $report]} {
+    set channel [open $report r]
+    foreach line [split [read $channel] \n] {
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            lappend marked [string map {\\[ [ \\] ]} [string range $source 4 end]]
+        }
+    }
+    close $channel
+}
+set marked [lsort -unique $marked]
+puts "route_repair: [llength $marked] nets with markers"
+
+if {[llength $marked]} {
+    set repair_block [ord::get_db_block]
+    set repair_nets {}
+    foreach name $marked {
+        set net [$repair_block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            utl::error FLW 961 "route_repair: marker on $name, which is no routed signal net"
+        }
+        lappend repair_nets $net
+    }
+
+    set_net_routing -layers Metal2-Metal5 [get_nets $marked]
+    global_route -start_incremental
+    foreach net $repair_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. scripts route_eco.tcl]
