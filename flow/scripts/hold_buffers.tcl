@@ -22,7 +22,8 @@ set limit  $::env(HOLD_LIMIT_PCT)
 # Standard-cell area
 # ----------------------------------------------------------------------------
 
-# Fill cells and macros are no logic, so they stay out of the base
+# Fill cells, macros and the pad ring are no standard-cell logic, so they
+# stay out of the base
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,7 +31,7 @@ set cell_count 0
 set hold_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
