@@ -390,6 +390,9 @@ task automatic run_spi_frames();
         expect_equal($sformatf("SD_THRESHOLD after rst_n released at bit %0d", position), data, 16'hFFFF);
     end
     reset_bench_state();
+
+    // The late read above must leave nothing behind once rst_n has acted
+    check_status("STATUS after rst_n that followed a late read", 0);
 endtask
 
 // ============================================================================
