@@ -114,6 +114,18 @@ CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $($(1)_LEFS)" CHECK_CONFIG=$($(1)_CONFIG)
   openroad -no_init -exit scripts/check_floorplan.tcl
 endef
 
+# $(1) level, $(2) saved stage, $(3) work folder: that stage's netlist against the RTL
+define EQUIV_CHECK
+rm -rf $(BUILD_REAL)/$(1)/$(3) && mkdir -p $(BUILD_REAL)/$(1)/$(3)/in
+$(call EQUIV_REFERENCE,$(1),$(BUILD_REAL)/$(1)/$(3))
+NETLIST_ODB=$($(1)_RESULTS)/$(2).odb NETLIST_OUT=$(BUILD_REAL)/$(1)/$(3)/in/netlist.v \
+  NETLIST_DROP_PORTS="$(addsuffix *,$($(1)_SCAN_OUTPUTS))" \
+  $(call PNR_RUN,flow/scripts/write_netlist.tcl,$(BUILD_REAL)/$(1)/$(3)/netlist.log)
+cp -r $(BUILD)/$(1)/synth/stages $(BUILD_REAL)/$(1)/$(3)/in/stages
+$(call EQUIV_JOB,$(1),$(BUILD_REAL)/$(1)/$(3))
+$(call EQUIV_RUN,$(1),$(BUILD_REAL)/$(1)/$(3))
+endef
+
 # $(1) level: the routed database that the hold-buffer report reads; the repair names
 # its hold buffers hold<N>
 define HOLD_RUN
@@ -133,7 +145,7 @@ $(1)_VIEWS   ?= $(BUILD)/$(1)/views
 $(1)_VIEW_CORNERS ?= slow fast typ
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-handoff $(1)-route-picture $(1)-hold $(1)-hold-bad $(1)-signoff
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-handoff $(1)-route-picture $(1)-hold $(1)-hold-bad $(1)-signoff $(1)-equiv-routed
 
 $(BUILD)/$(1)/synth/inputs.md5: FORCE
 	@$$(call content_stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
@@ -216,14 +228,11 @@ $(call layout_to,$(1),3_place)
 
 # Equivalence of the CI flow's last netlist with the RTL, scan held off
 $(1)-equiv: $(1)-gate
-	@rm -rf $(BUILD_REAL)/$(1)/equiv && mkdir -p $(BUILD_REAL)/$(1)/equiv/in
-	@$$(call EQUIV_REFERENCE,$(1),$(BUILD_REAL)/$(1)/equiv)
-	@NETLIST_ODB=$$($(1)_RESULTS)/3_place.odb NETLIST_OUT=$(BUILD_REAL)/$(1)/equiv/in/netlist.v \
-	  NETLIST_DROP_PORTS="$$(addsuffix *,$$($(1)_SCAN_OUTPUTS))" \
-	  $$(call PNR_RUN,flow/scripts/write_netlist.tcl,$(BUILD_REAL)/$(1)/equiv/netlist.log)
-	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD_REAL)/$(1)/equiv/in/stages
-	@$$(call EQUIV_JOB,$(1),$(BUILD_REAL)/$(1)/equiv)
-	@$$(call EQUIV_RUN,$(1),$(BUILD_REAL)/$(1)/equiv)
+	@$$(call EQUIV_CHECK,$(1),3_place,equiv)
+
+# Equivalence of the routed netlist with the RTL
+$(1)-equiv-routed: $(1)-handoff
+	@$$(call EQUIV_CHECK,$(1),6_final,equiv_routed)
 
 # Clock tree, routing and finishing, restarted from the first stage whose inputs changed
 $(1)-cts: $(BUILD)/$(1)/synth/netlist.v
@@ -288,9 +297,9 @@ $(1)-hold-bad: $(1)-handoff
 	  echo "hold-buffer check passed a share over its limit"; exit 1; fi
 	@grep "^hold:" $(BUILD)/$(1)/hold_bad.log
 
-# The full sign-off of the routed level
-$(1)-signoff: $(1)-handoff $(1)-hold
-	signoff run signoff/$(1).toml -j $(THREADS)
+# The full sign-off of the routed level, its figures recorded in runs/signoff.csv
+$(1)-signoff: $(1)-handoff $(1)-hold $$($(1)_SIGNOFF_NEEDS)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record
 
 $(1)-ci: $(1)-gate $(1)-equiv
 	$$(call FLOORPLAN_CHECK,$(1),3_place)
@@ -307,5 +316,16 @@ include $(wildcard flow/*/level.mk)
 # summary counts them
 ci:
 	CI_STEPS="$(CI_TARGETS)" scripts/ci.sh
+
+# Every level from a clean checkout to GDS, each signed off whole in turn,
+# then the project's own checks, each with its failing bad input
+SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed cmc_band-check cmc_band-check-bad \
+                 scan-shift scan-shift-bad four-state four-state-bad \
+                 cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
+                 cmc_band-hold-bad cmc_chip-hold-bad
+
+.PHONY: signoff
+signoff:
+	CI_STEPS="$(SIGNOFF_STEPS)" scripts/ci.sh
 
 FORCE:

@@ -31,6 +31,9 @@ cmc_chip_SCAN_ENABLE   := scan_en
 # The chip is the top, so its hand-off has no abstract or timing views
 cmc_chip_VIEW_CORNERS  :=
 
+# Sign-off reads the chip's GDS with its seal ring and fill
+cmc_chip_SIGNOFF_NEEDS := cmc_chip-gds
+
 # Hook files by the stage that first runs them; the band outline sets the floorplan
 cmc_chip_STAGE_FILES_2_1_floorplan        := flow/cmc_chip/geometry.tcl flow/cmc_chip/floorplan.tcl \
                                              flow/cmc_chip/pad_ring.tcl flow/scripts/scan_swap.tcl \

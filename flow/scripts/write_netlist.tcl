@@ -14,4 +14,16 @@ foreach pattern $::env(NETLIST_DROP_PORTS) {
     }
 }
 
-write_verilog $::env(NETLIST_OUT)
+# Bond pads are metal alone and have no model
+set metal_only {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[[[ord::get_db] findMaster $master] getType] eq "COVER"} {
+        lappend metal_only $master
+    }
+}
+
+if {[llength $metal_only]} {
+    write_verilog -remove_cells $metal_only $::env(NETLIST_OUT)
+} else {
+    write_verilog $::env(NETLIST_OUT)
+}
