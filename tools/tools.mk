@@ -47,21 +47,23 @@ EQUIV_EXE := eqcheck
 
 # $(1) level, $(2) work folder (a real path, inputs in its in/ folder)
 define EQUIV_REFERENCE
-$(SYNTH_EXE) ref --top $($(1)_TOP) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$($(1)_SLOW_LIBS),--lib $(lib)) \
+$(SYNTH_EXE) ref --top $($(1)_TOP) $(foreach lib,$(realpath $(STDCELL_SLOW_LIB) $($(1)_SLOW_LIBS)),--lib $(lib)) \
   $(foreach dir,$($(1)_INCLUDE),-I $(abspath $(dir))) \
   $(foreach port,$($(1)_SCAN_OUTPUTS),--remove-port $(port)) \
   --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(abspath $($(1)_RTL)) \
   > $(2)/reference.log 2>&1 || { tail -30 $(2)/reference.log; exit 1; }
 endef
 
-# $(1) level, $(2) work folder: registers free, scan held off, macros compared at their pins
+# $(1) level, $(2) work folder: registers free, scan held off, macros compared at their pins.
+# The checker refuses paths through a symbolic link, such as build, so library
+# paths are resolved.
 define EQUIV_JOB
 { echo "input_paths:"; \
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
   echo "verilog_design1_top: '$($(1)_TOP)'"; \
   echo "verilog_design2_top: '$($(1)_TOP)'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $($(1)_SLOW_LIBS),'$(lib)'))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(STDCELL_SLOW_LIB) $($(1)_SLOW_LIBS)),'$(lib)'))]"; \
   echo "mode: replace"; \
   echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
