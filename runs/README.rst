@@ -8,11 +8,12 @@ Landfall-CMC runs
 
 Every run that decided something is listed in the following table, with
 the record that explains it. Timing is the slow corner (1.08 V, 125 C)
-with 5% OCV and the specification's uncertainty, as estimated from
-placement with ideal clocks, so hold figures before the clock tree are not
-judged. Overflow and DRC count belong to routing, which no run has reached
-yet (a dot stands for "not reached"). Areas are the placed standard-cell
-and macro area reported by the flow.
+with 5% OCV and the specification's uncertainty. Up to run 6 it is
+estimated from placement with ideal clocks, so hold figures there are not
+judged; from run 7 on it is sign-off's on extracted parasitics, with hold
+taken as the worst over all corners. A dot stands for "not reached". Areas
+are the placed standard-cell and macro area reported by the flow up to
+run 6, and the sign-off's standard-cell area after it.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +95,75 @@ and macro area reported by the flow.
      - .
      - 9,071,274 um2
      - placement.rst
+   * - 7
+     - 41c4d05
+     - band
+     - GDS, sign-off
+     - func +0.523, shift +0.825
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 857,578 um2
+     - routing.rst
+   * - 8
+     - f006d44
+     - chip on run 7's views
+     - GDS
+     - func -0.699
+     - -3.226
+     - -0.101
+     - 0
+     - 0
+     - .
+     - routing.rst
+   * - 9
+     - f006d44
+     - chip
+     - GDS
+     - func -7.933
+     - -157.6
+     - +0.046
+     - 0
+     - 0
+     - .
+     - routing.rst
+   * - 10
+     - f006d44
+     - chip
+     - GDS
+     - shift -1.869
+     - -1.869
+     - +0.084
+     - 0
+     - 0
+     - 367,020 um2
+     - routing.rst
+   * - 11
+     - f006d44
+     - chip
+     - GDS
+     - func -0.070
+     - -0.271
+     - +0.087
+     - 0
+     - 0
+     - 360,686 um2
+     - routing.rst
+   * - 12
+     - 6d1082b
+     - chip
+     - GDS, sign-off timing
+     - func +0.265, shift +1.642
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 361,849 um2
+     - routing.rst
 
-The placed layouts of runs 5 and 6 are shown in cmc_band_placed.png and
-cmc_chip_placed.png.
+Runs 8 to 11 were made with the chip's layout settings of the time, which
+were committed with run 12's (commit 6d1082b). The placed layouts of runs
+5 and 6 are shown in cmc_band_placed.png and cmc_chip_placed.png, the
+routed layouts of runs 7 and 12 in cmc_band_routed.png and
+cmc_chip_routed.png.

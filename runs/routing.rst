@@ -1,0 +1,167 @@
+.. ============================================================================
+.. routing.rst: clock trees, routing and sign-off of both levels
+.. ============================================================================
+
+=================================================
+Runs 7 to 12: clock trees, routing and sign-off
+=================================================
+
+The band was taken from its placed database through the clock tree,
+routing, antenna repair, fill cells and GDS, and signed off whole. The
+chip followed on the band's routed views: clock tree, routing, a repair on
+the extracted wires, fill cells and the kit's seal ring. Timing below is
+sign-off's, with extracted parasitics, 5% OCV and the specification's
+uncertainty, unless a line says otherwise.
+
+1 Band (run 7)
+==============
+
+Run 7 built the band at commit 41c4d05 with eight threads and signed it
+off whole (``signoff run signoff/cmc_band.toml --record``). Every check
+passed except the project's goal on logic cells, so the verdict was
+SIGNOFF OPEN. The figures are listed in the following table.
+
+=====================================  ===================================
+Item                                   Run 7
+=====================================  ===================================
+Logic cells (sign-off count)           37,844 (goal 25,500, open)
+Placed cells, cell area                47,734, 857,578 um2
+Die                                    1,453.44 x 1,462.86 um
+Utilization (cells and macros)         50.1% of the core
+Setup, func, slow                      +0.523 ns
+Hold, func, fast                       +0.085 ns
+Setup, scan_shift, slow                +0.825 ns
+Hold, scan_shift, fast                 +0.074 ns
+core_clk insertion (mean, slow)        2.27 ns
+adc_clk insertion (mean, slow)         1.94 ns
+Clock skew (sign-off figure)           0.161 ns
+Hold buffers                           329 cells, 0.46% of cell area
+Power (workload, typical)              13.8 mW
+Static IR drop                         0.036% (VDD), 0.035% (VSS)
+Router violations, DRC, LVS            0, 0 markers, clean
+Lines and branches covered             99.5%, 99.0%
+Mutants caught                         29 of 30, control 20 of 20
+=====================================  ===================================
+
+The sign-off's report excerpts:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed   (862 KLayout rules)
+   PASS  lvs          11 of 11 items passed (139437 instances, 47915 nets, 183 ports)
+   OPEN  goals        1 of 2 items passed
+           fail logic_cells: 37844 (at most 25500)
+   SIGNOFF OPEN cmc_band (not signed off): 28 passed; open: goals
+
+Density was not checked at the band, whose GDS is filled at the chip.
+The mutant left alive (bit 25 of the dump writer's sample count) needs
+2\ :sup:`25` samples, 0.82 s of sample clock, which no bench run reaches.
+
+2 Chip (runs 8 to 12)
+=====================
+
+The chip's first routed run (run 8) routed clean but missed timing at the
+slow corner. The next four runs each removed one cause, as the following
+table shows.
+
+=====  ======================================  ===============  ==============  =======================
+Run    Change                                  Setup (ns)       Hold (ns)       Electrical
+=====  ======================================  ===============  ==============  =======================
+8      first routed chip                       -0.699           -0.101          15 output pads over
+9      shift window 8 to 12 ns, pad pins       -7.933           +0.046          clean
+10     scan inputs budgeted in shift only      -1.869           +0.084          18 pins over
+11     repair on the routed wires              -0.070           +0.087          clean
+12     tree of drive 4 and up, setup margin    +0.265           +0.080          clean
+=====  ======================================  ===============  ==============  =======================
+
+Run 8. Hold repair in ``scan_shift`` had put 3 ns of delay cells on
+``spi_mosi``, because the scan inputs and ``spi_mosi`` were budgeted 2 ns
+after the ``core_clk`` pad edge while the spine's registers see that edge
+4 ns later. The delay cells sit on the functional path and cost it its
+setup room.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.69851 ns, spi_mosi to u_spi_slave.mosi_shift[0]/D
+       hold6521/X (sg13g2_dlygate4sd3_1) ... hold6550/X: five delay cells, 3.1 ns
+
+Run 9 gave the tester's drive window in shift as 8 to 12 ns after the
+``core_clk`` pad edge (section 11.2 of the specification), which needs no
+hold delay, and listed the 15 output pads' board pins under
+``[[timing.macro_pin]]``. The window applied in ``func`` too, where the
+scan inputs miss the core period by 7.9 ns. Run 10 budgets them in
+``scan_shift`` alone and bounds them by the crossing bound in ``func``.
+
+Run 10 showed two more causes. Chain 9 ended on a falling-edge SPI output
+register, which leaves the scan output half a cycle, and detailed routing
+took some nets round the SRAM row, several times longer than their global
+routes, beyond their slew and load limits.
+
+.. code-block:: text
+
+   fail output_setup/scan_shift/slow_1p08V_125C: -1.8689 ns, u_spi_slave.miso_shift[27]/Q to scan_out[9]
+   fail slew/func/slow_1p08V_125C: 16 pins over; worst _14173_/C 3.025 ns (at most 2.507)
+
+Run 11 bars falling-edge registers from a chain's end and repairs slew,
+load and timing on the extracted wires after detailed routing
+(``flow/scripts/route_eco.tcl``), routing again only the nets whose pins
+changed. Setup was still 0.07 ns short: the session's own extraction read
+the spine's long paths 0.14 ns better than sign-off, and its flow
+constraints read them better again.
+
+Run 12 raised the repair's setup margin to 0.5 ns and built the tree from
+buffers and inverters of drive 4 and up. With weak inverters the builder
+had made delay chains that came out 0.3 ns slower after routing than it
+planned, so band 1's ``core_clk`` pin arrived 0.33 ns after the other
+bands' and the chip-wide core skew read 1.014 ns. Run 12's figures are
+listed in the following table.
+
+=====================================  ===================================
+Item                                   Run 12
+=====================================  ===================================
+Spine cells (placed), cell area        20,880, 361,849 um2
+Die, core                              3,792.96 x 4,120.20 um, 3,067.20 x 3,394.44 um
+Setup, func, slow                      +0.265 ns
+Hold, func, fast                       +0.080 ns
+Setup, scan_shift, slow                +1.642 ns
+Hold, scan_shift, fast                 +0.111 ns
+Router violations                      0
+Hold buffers                           1,043 cells, 3.39% of cell area
+=====================================  ===================================
+
+3 Project checks on the routed chip (run 12)
+============================================
+
+The project's own scripts ran on run 12's netlists and parasitics with the
+band's routed netlist and parasitics for each copy. Their figures are
+listed in the following table.
+
+=========================================  ==================  =========  ======
+Check                                      Figure              Limit      Result
+=========================================  ==================  =========  ======
+Flat setup, func, slow                     +0.157 ns           0          pass
+Flat hold, func, slow / fast               +0.163 / +0.029 ns  0          pass
+Flat setup, scan_shift, slow               +1.599 ns           0          pass
+Flat hold, scan_shift, slow / fast         +0.163 / +0.029 ns  0          pass
+core_clk insertion, slow                   4.531 ns            6.0 ns     pass
+core_clk insertion to lockup latches       5.259 ns (shift)    6.0 ns     pass
+adcN_clk insertion, slow                   2.356 ns            6.0 ns     pass
+core_clk skew, func and shift, slow        0.622 ns            0.7 ns     pass
+core_clk skew, func and shift, fast        0.277 / 0.292 ns    0.7 ns     pass
+adcN_clk skew, slow / fast                 0.182 / 0.115 ns    0.6 ns     pass
+Hold buffers, chip / band                  3.39% / 0.46%       8%         pass
+Scan shift, ten chains, spi_cs_n high      3,712 / 1,571 /     exact      pass
+                                           1,568 cycles
+Four-state, RTL and routed netlists        no unknown output   none       pass
+=========================================  ==================  =========  ======
+
+The skew is the spread of the nominal clock arrivals over every register,
+SRAM and latch clock pin of the clock, in the spine and in all four bands.
+Before run 12 it read 1.014 ns at the slow corner (spine 3.669 to 4.008 ns,
+bands 4.006 to 4.683 ns), which is the figure that made the change. The
+flat timing re-applies the band's own crossing bounds to each copy,
+because the chip's constraints do not hold them. Chain 9 shifts in 1,568
+cycles for its 1,571 registers and one lockup latch, because each of its
+33 falling-edge registers passes its bit on in the same cycle.
