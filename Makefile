@@ -143,8 +143,9 @@ $(1)_WORK    := $(abspath $(BUILD)/$(1)/orfs)
 $(1)_RESULTS := $$($(1)_WORK)/results/ihp-sg13g2/$(1)/base
 $(1)_VIEWS   ?= $(BUILD)/$(1)/views
 $(1)_VIEW_CORNERS ?= slow fast typ
+$(1)_CHECK_BAD    ?= tests/cases/check_floorplan_bad.sed
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-timing $(1)-picture $(1)-check $(1)-check-routed $(1)-check-bad $(1)-early $(1)-early-synth $(1)-bench $(1)-gate $(1)-equiv $(1)-ci
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-handoff $(1)-route-picture $(1)-hold $(1)-hold-bad $(1)-signoff $(1)-equiv-routed
 
 $(BUILD)/$(1)/synth/inputs.md5: FORCE
@@ -172,6 +173,11 @@ $(1)-picture: $(1)-place
 $(1)-check: $(1)-place
 	$$(call FLOORPLAN_CHECK,$(1),3_place)
 
+# The same targets held to the routed layout
+$(1)-check-routed: $(1)-handoff
+	@mkdir -p $(BUILD)/$(1)/def && cp $(BUILD)/$(1)/handoff/$(1).def $(BUILD)/$(1)/def/routed.def
+	$$(call FLOORPLAN_CHECK,$(1),routed)
+
 # Slow-corner timing of the placed level in each sign-off mode
 $(1)-timing: $(1)-place
 	@for mode in $$($(1)_MODES); do \
@@ -198,9 +204,9 @@ $(1)-views: $(1)-place
 	done
 	@ls $$($(1)_VIEWS)
 
-# The check must fail on a DEF that tests/cases/check_floorplan_bad.sed has spoiled
+# The check must fail on a DEF that the level's spoiling script has spoiled
 $(1)-check-bad: $(1)-place
-	sed -f tests/cases/check_floorplan_bad.sed $(BUILD)/$(1)/def/3_place.def > $(BUILD)/$(1)/def/bad.def
+	sed -f $$($(1)_CHECK_BAD) $(BUILD)/$(1)/def/3_place.def > $(BUILD)/$(1)/def/bad.def
 	@if $$(call FLOORPLAN_CHECK,$(1),bad) > $(BUILD)/$(1)/check_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad input"; exit 1; fi
 	@grep "^check:.*FAIL" $(BUILD)/$(1)/check_bad.log
@@ -319,7 +325,8 @@ ci:
 
 # Every level from a clean checkout to GDS, each signed off whole in turn,
 # then the project's own checks, each with its failing bad input
-SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed cmc_band-check cmc_band-check-bad \
+SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
+                 cmc_band-check-routed cmc_band-check-bad cmc_chip-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \
                  cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
                  cmc_band-hold-bad cmc_chip-hold-bad

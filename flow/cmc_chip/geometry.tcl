@@ -131,6 +131,18 @@ namespace eval chip {
     variable west_band_x [expr {$core_llx + $ring_x}]
     variable east_band_x [expr {$core_llx + [snap_down [expr {$ring_x + $band_width + $band_channel}] $site_width]}]
 
+    # Once the floorplan stands, its core rules: the scan swap after it grows
+    # the spine's cells, and a second sizing would move the north bands into
+    # their ring channel
+    set rows [$block getRows]
+    if {[llength $rows]} {
+        set core_box [$block getCoreArea]
+        set core_height [expr {[um [$core_box yMax]] - $core_lly}]
+        set north_band_y [expr {$core_lly + [snap_down [expr {$core_height - $ring_y - $band_height}] $row_height]}]
+        set spine_ury $north_band_y
+        set spine_height [expr {$spine_ury - $spine_lly}]
+    }
+
     variable core_urx [expr {$core_llx + $core_width}]
     variable core_ury [expr {$core_lly + $core_height}]
     variable die_width  [expr {$core_urx + $margin}]

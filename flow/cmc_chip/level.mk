@@ -27,6 +27,8 @@ cmc_chip_SCAN_OUTPUTS  := scan_out
 cmc_chip_MODES         := func scan_shift
 cmc_chip_CLOCKS        := core_clk adc0_clk adc1_clk adc2_clk adc3_clk spi_sck
 cmc_chip_SCAN_ENABLE   := scan_en
+cmc_chip_CHECK_TARGETS := flow/cmc_chip/targets.tcl
+cmc_chip_CHECK_BAD     := tests/cases/check_chip_bad.sed
 
 # The chip is the top, so its hand-off has no abstract or timing views
 cmc_chip_VIEW_CORNERS  :=
