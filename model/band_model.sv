@@ -51,17 +51,30 @@ package band_model_pkg;
         bit [4:0]  flags;
     } result_t;
 
-    // One guess at the unknown sample offsets of a running channel
+    // One guess at the unknown sample offsets of a running channel. A word
+    // written during the channel's start loads at switch_at (-1: none).
     typedef struct {
         int             channel;
         int             data_offset;
         longint         start;
         longint         at;
+        longint         switch_at;
+        bit [31:0]      carrier_next;
+        bit [31:0]      code_next;
         channel_state_t state;
         channel_state_t latch;
         bit [31:0]      carrier_prev1;
         bit [31:0]      carrier_prev2;
     } guess_t;
+
+    // Start sample, and the sample from which a word written during the
+    // start is in use
+    typedef struct {
+        longint start;
+        longint switch_at;
+        bit     first_new;
+        bit     moved_later;
+    } start_choice_t;
 
     typedef struct {
         int channel;
@@ -106,6 +119,10 @@ package band_model_pkg;
     localparam int DEPTH_LIMIT    = 25;
     localparam int PHASE_TOLERANCE = 64;
     localparam int SAMPLE_BITS    = 20;
+
+    // A word held by a channel's start loads only after the start has been
+    // reported, through the two-stage synchronizer of the load toggle
+    localparam int HELD_LOAD_SAMPLES = 2;
 
     function automatic bit [9:0] channel_address(int channel, int register);
         return {2'b01, 4'(channel), 4'(register)};
@@ -176,6 +193,14 @@ package band_model_pkg;
         longint unsigned product;
         product = samples * longint'(word);
         return product[51:20];
+    endfunction
+
+    // Phase after samples at one word and then at another
+    function automatic bit [31:0] phase_across(longint unsigned first_samples, bit [31:0] first_word,
+                                               longint unsigned next_samples, bit [31:0] next_word);
+        longint unsigned sum;
+        sum = first_samples * longint'(first_word) + next_samples * longint'(next_word);
+        return sum[51:20];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -373,6 +398,9 @@ package band_model_pkg;
         int starts_found;
         int word_checks;
         int saturated_checks;
+        int late_word_starts;
+        int late_samples_min;
+        int late_samples_max;
 
         // Band registers
         bit [31:0] if_word;
@@ -427,6 +455,12 @@ package band_model_pkg;
         longint    start_low    [MAX_CHANNELS];
         bit        old_running  [MAX_CHANNELS];
         int        pending_age  [MAX_CHANNELS];
+        bit [31:0] start_carrier [MAX_CHANNELS];
+        bit [31:0] start_code    [MAX_CHANNELS];
+        int        late_writes   [MAX_CHANNELS];
+        bit        late_lead     [MAX_CHANNELS];
+        bit        word_written  [MAX_CHANNELS];
+        bit        pending_at_enable [MAX_CHANNELS];
         int        offsets[$];
         bit        offsets_open;
 
@@ -442,6 +476,9 @@ package band_model_pkg;
             starts_found  = 0;
             word_checks   = 0;
             saturated_checks = 0;
+            late_word_starts = 0;
+            late_samples_min = 0;
+            late_samples_max = 0;
             sample_count = 0;
             reset();
         endfunction
@@ -497,6 +534,12 @@ package band_model_pkg;
                 mode[k]             = CH_DISABLED;
                 old_running[k]      = 0;
                 pending_age[k]      = 0;
+                start_carrier[k]    = 0;
+                start_code[k]       = 0;
+                late_writes[k]      = 0;
+                late_lead[k]        = 0;
+                word_written[k]     = 0;
+                pending_at_enable[k] = 0;
             end
         endfunction
 
@@ -604,6 +647,14 @@ package band_model_pkg;
 
             if (address[9:8] == 2'b01) begin
                 channel = int'(address[7:4]);
+                // Words written during a start
+                if (int'(address[3:0]) <= R_CODE_WORD) begin
+                    if (mode[channel] == CH_STARTING) begin
+                        late_writes[channel]++;
+                        if (old_running[channel] || pending_at_enable[channel]) late_lead[channel] = 1;
+                    end
+                    word_written[channel] = 1;
+                end
                 case (int'(address[3:0]))
                     R_CARRIER_WORD: begin
                         carrier_word[channel]     = value;
@@ -672,6 +723,11 @@ package band_model_pkg;
             loop_tracked[channel]     = 1;
             infer_carrier[channel]    = 0;
             infer_code[channel]       = 0;
+            start_carrier[channel]    = carrier_word[channel];
+            start_code[channel]       = code_word[channel];
+            late_writes[channel]      = 0;
+            late_lead[channel]        = 0;
+            pending_at_enable[channel] = word_written[channel];
         endfunction
 
         function void disable_channel(int channel);
@@ -711,6 +767,10 @@ package band_model_pkg;
 
         function void advance_guess(inout guess_t guess, input longint edge_count, input code_config_t setup);
             for (longint x = guess.at; x < edge_count; x++) begin
+                if (x == guess.switch_at) begin
+                    guess.state.carrier_word = guess.carrier_next;
+                    guess.state.code_word    = guess.code_next;
+                end
                 step_sample(guess.state, setup, sample_at(x + guess.data_offset));
             end
             guess.at = edge_count;
@@ -768,45 +828,99 @@ package band_model_pkg;
             loose_results++;
         endfunction
 
+        // Code-minus-carrier of a first result, from the samples at each word
+        function bit [31:0] start_cmc(longint first_samples, bit [31:0] first_carrier, bit [31:0] first_code,
+                                      longint next_samples, bit [31:0] next_carrier, bit [31:0] next_code);
+            bit [31:0] carrier_phase;
+            bit [31:0] code_phase;
+            carrier_phase = phase_across(first_samples, first_carrier, next_samples, next_carrier) -
+                            nominal_carrier[51:20];
+            code_phase    = phase_across(first_samples, first_code, next_samples, next_code) -
+                            nominal_code[51:20];
+            return 32'(code_ratio) * code_phase - carrier_phase;
+        endfunction
+
+        // Starts that fit a first result. A word written after the enable is
+        // held by the start and loads at a later sample, or after this edge.
+        // It can lead the start only while the enable still waits for the
+        // old run to stop or for an earlier word to move.
+        function void start_choices(int channel, result_t result, longint previous_edge, longint edge_count,
+                                    output start_choice_t choices[$]);
+            longint span;
+            choices.delete();
+            for (longint start = start_low[channel]; start <= previous_edge; start++) begin
+                span = edge_count - start;
+                if (late_writes[channel] == 0 || late_lead[channel]) begin
+                    if (start_cmc(span, carrier_word[channel], code_word[channel], 0, 32'h0, 32'h0) == result.cmc) begin
+                        choices.push_back('{start, -1, 1'b1, 1'b0});
+                    end
+                end
+                if (late_writes[channel] == 0) continue;
+                for (longint first = HELD_LOAD_SAMPLES; first <= span; first++) begin
+                    if (start_cmc(first, start_carrier[channel], start_code[channel], span - first,
+                                  carrier_word[channel], code_word[channel]) == result.cmc) begin
+                        choices.push_back('{start, (first < span) ? start + first : -1, 1'b0, first == span});
+                    end
+                end
+            end
+        endfunction
+
+        function guess_t start_guess(int channel, start_choice_t choice, int data_offset, code_config_t setup);
+            guess_t guess;
+            guess.channel       = channel;
+            guess.data_offset   = data_offset;
+            guess.start         = choice.start;
+            guess.at            = choice.start;
+            guess.switch_at     = choice.switch_at;
+            guess.carrier_next  = carrier_word[channel];
+            guess.code_next     = code_word[channel];
+            guess.carrier_prev1 = 0;
+            guess.carrier_prev2 = 0;
+            if (choice.first_new) begin
+                guess.state = start_state(setup, carrier_word[channel], code_word[channel]);
+            end else begin
+                guess.state = start_state(setup, start_carrier[channel], start_code[channel]);
+            end
+            return guess;
+        endfunction
+
         // Earliest start that still fits the observed results
         function void find_start(int channel, result_t result, longint previous_edge, longint edge_count);
-            code_config_t setup;
-            bit [31:0]    carrier_phase;
-            bit [31:0]    code_phase;
-            bit [31:0]    cmc;
-            longint       starts[$];
-            guess_t       guess;
-            guess_t       kept[$];
-            bit [23:0]    sd;
-            bit [4:0]     flags;
-            bit [31:0]    phase;
+            code_config_t  setup;
+            bit [31:0]     cmc;
+            start_choice_t choices[$];
+            guess_t        guess;
+            guess_t        kept[$];
+            bit            moved_later;
+            int            first_samples;
+            string         held;
+            bit [23:0]     sd;
+            bit [4:0]      flags;
+            bit [31:0]     phase;
 
-            for (longint start = start_low[channel]; start <= previous_edge; start++) begin
-                carrier_phase = phase_after(longint'(edge_count - start), carrier_word[channel]) -
-                                nominal_carrier[51:20];
-                code_phase    = phase_after(longint'(edge_count - start), code_word[channel]) -
-                                nominal_code[51:20];
-                cmc           = 32'(code_ratio) * code_phase - carrier_phase;
-                if (cmc == result.cmc) starts.push_back(start);
-            end
-            if (starts.size() == 0) begin
-                fail($sformatf("first result of channel %0d fits no start sample in [%0d, %0d]: %s",
-                               channel, start_low[channel], previous_edge, describe(result)));
+            // Two held words may load at different samples
+            if (late_writes[channel] > 1) begin
+                check_loose(channel, result);
                 mode[channel] = CH_LOOSE;
                 return;
             end
 
-            setup = code_config(channel);
-            foreach (starts[m]) begin
+            start_choices(channel, result, previous_edge, edge_count, choices);
+            if (choices.size() == 0) begin
+                held = (late_writes[channel] > 0) ? " with the word written during its start held" : "";
+                fail($sformatf("first result of channel %0d fits no start sample in [%0d, %0d]%s: %s",
+                               channel, start_low[channel], previous_edge, held, describe(result)));
+                mode[channel] = CH_LOOSE;
+                depth[channel] = 1;
+                return;
+            end
+
+            setup       = code_config(channel);
+            moved_later = 0;
+            foreach (choices[m]) begin
                 foreach (offsets[o]) begin
-                    guess.channel       = channel;
-                    guess.data_offset   = offsets[o];
-                    guess.start         = starts[m];
-                    guess.at            = starts[m];
-                    guess.state         = start_state(setup, carrier_word[channel], code_word[channel]);
-                    guess.carrier_prev1 = 0;
-                    guess.carrier_prev2 = 0;
-                    if (previous_edge > starts[m]) begin
+                    guess = start_guess(channel, choices[m], offsets[o], setup);
+                    if (previous_edge > choices[m].start) begin
                         advance_guess(guess, previous_edge, setup);
                         restart_correlators(guess.state);
                     end
@@ -818,17 +932,16 @@ package band_model_pkg;
                         guess.latch         = guess.state;
                         restart_correlators(guess.state);
                         kept.push_back(guess);
+                        if (choices[m].moved_later) moved_later = 1;
                     end
                 end
             end
             if (kept.size() == 0) begin
-                guess.data_offset = offsets[0];
-                guess.at          = starts[0];
-                guess.state       = start_state(setup, carrier_word[channel], code_word[channel]);
+                guess = start_guess(channel, choices[0], offsets[0], setup);
                 advance_guess(guess, edge_count, setup);
                 expected_result(guess, channel, 1, sd, cmc, flags, phase);
                 fail($sformatf("first result of channel %0d: got %s, expected depth 1 flags %b sd 0 (start %0d)",
-                               channel, describe(result), flags, starts[0]));
+                               channel, describe(result), flags, choices[0].start));
                 mode[channel] = CH_LOOSE;
                 depth[channel] = 1;
                 return;
@@ -837,6 +950,18 @@ package band_model_pkg;
             mode[channel]    = CH_EXACT;
             depth[channel]   = 1;
             starts_found++;
+
+            // A word written during the start and loaded inside the epoch is
+            // part of the guesses
+            if (late_writes[channel] > 0) begin
+                words_moved[channel] = moved_later;
+                if (kept[0].switch_at >= 0) begin
+                    first_samples = int'(kept[0].switch_at - kept[0].start);
+                    if (late_word_starts == 0 || first_samples < late_samples_min) late_samples_min = first_samples;
+                    if (first_samples > late_samples_max) late_samples_max = first_samples;
+                    late_word_starts++;
+                end
+            end
         endfunction
 
         function void replace_guesses(int channel, guess_t kept[$]);
@@ -1088,6 +1213,13 @@ package band_model_pkg;
                 return;
             end
 
+            // A pending word moves within one NCO load, far shorter than an
+            // epoch, so an enable after this check no longer waits for one
+            for (int k = 0; k < MAX_CHANNELS; k++) begin
+                word_written[k]      = 0;
+                pending_at_enable[k] = 0;
+            end
+
             // Nominal phases
             step            = count - count_prev;
             count_prev      = count;
@@ -1202,8 +1334,8 @@ package band_model_pkg;
         endfunction
 
         function string summary();
-            return $sformatf("%0d results exact, %0d by flags and depth, %0d starts found, %0d loop words checked, %0d saturated code errors, data offsets left %0d",
-                             exact_results, loose_results, starts_found, word_checks, saturated_checks, offsets.size());
+            return $sformatf("%0d results exact, %0d by flags and depth, %0d starts found (%0d with a word written after the enable), %0d loop words checked, %0d saturated code errors, data offsets left %0d",
+                             exact_results, loose_results, starts_found, late_word_starts, word_checks, saturated_checks, offsets.size());
         endfunction
 
         function bit exact(int channel);

@@ -1088,6 +1088,7 @@ module cmc_band_tb;
         end
 
         check_joined_flip();
+        check_held_word();
 
         // Long enough undisturbed for every depth to saturate
         enable_channels(all_channels());
@@ -1158,6 +1159,49 @@ module cmc_band_tb;
         // Fresh starts, so both are tracked exactly again
         enable_channels(model.channel_enable & ~PAIR);
         enable_channels(model.channel_enable | PAIR);
+    endtask
+
+    // A word written while its channel's enable is still crossing to the
+    // sample side is held until the channel runs, so the channel starts on
+    // its previous words and the model fails one that starts on the new
+    // word. The writes land 5 to 15 cycles after the enable write, and the
+    // start is reported 10 to 13 cycles after it. A step of 2^24 moves the
+    // phase by 16 LSB for each sample that the load is early or late.
+    localparam int HELD_WORD_PASSES = 12;
+
+    task automatic check_held_word();
+        int        channel;
+        int        register;
+        int        starts_before;
+        bit [31:0] word;
+        bit [31:0] value;
+
+        starts_before = model.late_word_starts;
+        for (int pass = 0; pass < HELD_WORD_PASSES; pass++) begin
+            channel  = (pass * 5) % channels;
+            register = (pass % 2) ? R_CODE_WORD : R_CARRIER_WORD;
+            word     = (register == R_CODE_WORD) ? model.code_word[channel] : model.carrier_word[channel];
+            word     = word + ((pass % 4 < 2) ? 32'h0100_0000 : -32'h0100_0000);
+
+            // Stopped first, so the start is not held up by the old run
+            enable_channels(model.channel_enable & ~(10'h1 << channel));
+            run_epoch();
+            for (int e = 0; e < 3 && model.mode[channel] != CH_DISABLED; e++) run_epoch();
+            if (model.mode[channel] != CH_DISABLED) fail($sformatf("channel %0d did not stop", channel));
+
+            enable_channels(model.channel_enable | (10'h1 << channel));
+            repeat (pass) @(negedge core_clk);
+            write_register(channel_address(channel, register), word);
+            read_register(channel_address(channel, register), value);
+            for (int e = 0; e < 3 && !model.exact(channel); e++) run_epoch();
+            if (!model.exact(channel)) fail($sformatf("channel %0d not tracked after a word written during its start", channel));
+        end
+        $display("words written during a start: %0d of %0d starts found, previous words in use for %0d to %0d samples",
+                 model.late_word_starts - starts_before, HELD_WORD_PASSES, model.late_samples_min, model.late_samples_max);
+        if (model.late_word_starts - starts_before != HELD_WORD_PASSES) begin
+            fail($sformatf("only %0d of %0d starts with a word written during the start were found",
+                           model.late_word_starts - starts_before, HELD_WORD_PASSES));
+        end
     endtask
 
     // ------------------------------------------------------------------------
