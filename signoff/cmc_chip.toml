@@ -143,3 +143,12 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [[goal]]
 figure = "logic_cells"
 max    = 19500
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this die, and a release of over
+# 10,000 cells leaves them out as well; the main rules and density all run
+[decks]
+extra_rules = false

@@ -10,7 +10,7 @@ set eco_block [ord::get_db_block]
 # Sign-off read the spine's long paths 0.3 to 0.4 ns worse than this session
 # did at the slow corner, so setup is repaired with that in hand
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.5}]
-set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
 
 # ----------------------------------------------------------------------------
 # State before the repair
@@ -38,6 +38,32 @@ foreach inst [$eco_block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock network held
+# ----------------------------------------------------------------------------
+
+# Registers, latches, clock gates and tree cells stay as and where they are,
+# so that no clock wire is routed again without the tree's care: registers
+# that this repair moved or sized came out up to 0.4 ns late and missed hold
+set eco_held {}
+set eco_touch_freed {}
+foreach inst [$eco_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *dfrbpq* $master] || [string match *dllrq* $master]
+        || [string match *lgcp* $master] || [string match clkbuf_* [$inst getName]]
+        || [string match clkload* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend eco_held $inst
+        }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend eco_touch_freed $inst
+        }
+    }
+}
+puts "route_eco: [llength $eco_held] clock network cells held"
+
+# ----------------------------------------------------------------------------
 # Repair on the extracted wires
 # ----------------------------------------------------------------------------
 
@@ -55,6 +81,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
+foreach inst $eco_held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $eco_touch_freed {
+    $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Nets to route again
