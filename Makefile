@@ -251,11 +251,13 @@ $(1)-route: $(BUILD)/$(1)/synth/netlist.v
 $(call layout_to,$(1),6_1_fill,$(ROUTE_STAGES))
 
 # Hand-off views of the routed level: GDS, DEF, netlist, parasitics, constraints,
-# abstract and one timing view a corner, each corner in a session of its own
+# abstract and one timing view a corner, each corner in a session of its own.
+# The GDS gets fixed dates, so that a rebuilt layout keeps the bytes that an
+# earlier sign-off run judged.
 $(1)-handoff: $(1)-route
 	@$$(call LAYOUT_FINISH,$(1))
 	@rm -rf $(BUILD)/$(1)/handoff && mkdir -p $(BUILD)/$(1)/handoff
-	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	@python3 scripts/gds_dates.py $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
 	@cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/handoff/$(1).def
 	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
 	@cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
