@@ -71,7 +71,8 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r
 
 # The kit's seal ring goes into the top cell of the merged GDS, and the
-# fill after it
+# project's fill after it, since the kit's fill script did not end in 15
+# minutes on this die
 .PHONY: cmc_chip-gds
 cmc_chip-gds: cmc_chip-route
 	@$(call LAYOUT_FINISH,cmc_chip)
@@ -82,5 +83,8 @@ cmc_chip-gds: cmc_chip-route
 	  -rd input=$(cmc_chip_RESULTS)/6_final.gds -rd output=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
 	  -rd width=$$1 -rd height=$$2 > $(BUILD)/cmc_chip/gds/sealring.log 2>&1 \
 	  || { tail -20 $(BUILD)/cmc_chip/gds/sealring.log; exit 1; }
-	@cp $(BUILD_REAL)/cmc_chip/gds/sealed.gds $(BUILD_REAL)/cmc_chip/gds/cmc_chip.gds
+	@klayout -b -r scripts/chip_fill.py -rd input=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
+	  -rd output=$(BUILD_REAL)/cmc_chip/gds/filled.gds -rd threads=$(THREADS) \
+	  > $(BUILD)/cmc_chip/gds/fill.log 2>&1 || { tail -20 $(BUILD)/cmc_chip/gds/fill.log; exit 1; }
+	@python3 scripts/gds_dates.py $(BUILD_REAL)/cmc_chip/gds/filled.gds $(BUILD_REAL)/cmc_chip/gds/cmc_chip.gds
 	@ls -l $(BUILD)/cmc_chip/gds/cmc_chip.gds
