@@ -161,6 +161,105 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 361,849 um2
      - routing.rst
+   * - 13
+     - 6d1082b + floorplan fix
+     - chip
+     - GDS
+     - func +0.683
+     - 0
+     - -0.036
+     - 0
+     - 0
+     - 371,840 um2
+     - routing.rst
+   * - 14
+     - 6d1082b + repair holds clock network
+     - chip
+     - GDS
+     - func +0.263
+     - 0
+     - -0.010
+     - 0
+     - 0
+     - 371,910 um2
+     - routing.rst
+   * - 15
+     - as 14, clusters under 60 um
+     - chip
+     - GDS
+     - func +0.033
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 372,460 um2
+     - routing.rst
+   * - 16
+     - as 15 at 100 um, registers free
+     - chip
+     - GDS
+     - func +0.057
+     - 0
+     - -0.415
+     - 0
+     - 0
+     - 372,650 um2
+     - routing.rst
+   * - 17
+     - as 16, registers held in place
+     - chip
+     - GDS
+     - func +0.145
+     - 0
+     - -0.382
+     - 0
+     - 0
+     - 372,980 um2
+     - routing.rst
+   * - 18
+     - as 14, long clock wires buffered
+     - chip
+     - GDS
+     - shift -3.501
+     - .
+     - -1.231
+     - 0
+     - 0
+     - 410,830 um2
+     - routing.rst
+   * - 19
+     - as 14, leaves split at 60 um
+     - chip
+     - GDS
+     - func +0.154
+     - 0
+     - -0.046
+     - 0
+     - 0
+     - 369,680 um2
+     - routing.rst
+   * - 20
+     - as 14, leaves split across the row
+     - chip
+     - detailed route (565 markers)
+     - .
+     - .
+     - .
+     - 0
+     - 565
+     - .
+     - routing.rst
+   * - 21
+     - 33639ef
+     - chip
+     - GDS, fill, sign-off
+     - func +0.263
+     - 0
+     - -0.010
+     - 0
+     - 0
+     - 371,910 um2
+     - routing.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs

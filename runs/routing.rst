@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================
-Runs 7 to 12: clock trees, routing and sign-off
+Runs 7 to 21: clock trees, routing and sign-off
 =================================================
 
 The band was taken from its placed database through the clock tree,
@@ -165,3 +165,47 @@ flat timing re-applies the band's own crossing bounds to each copy,
 because the chip's constraints do not hold them. Chain 9 shifts in 1,568
 cycles for its 1,571 registers and one lockup latch, because each of its
 33 falling-edge registers passes its bit on in the same cycle.
+
+4 Chip floorplan fix and the clock network in repair (runs 13 to 21)
+====================================================================
+
+The chip floorplan check, once it held the chip, found the north bands
+22.68 um from the core edge against the 60 um ring channel: the macro
+stage had sized the spine again after the scan swap had grown its cells.
+Run 13 placed them from the floorplan's own core. The floorplan moved, and
+the runs after it each tried one cause, as the following table shows.
+
+=====  ==========================================  ==========  ===========  ==========  ================================
+Run    Change                                      Setup (ns)  Hold (ns)    Skew (ns)   Other misses
+=====  ==========================================  ==========  ===========  ==========  ================================
+13     north ring channel 60 um                    +0.683      -0.036       0.641       clock slew 310 ps on 9 pins
+14     repair holds the clock network              +0.263      -0.010       0.641       clock slew 365 ps on 10 pins
+15     leaf clusters under 60 um                   +0.033      +0.080       0.723       one SRAM enable slew
+16     clusters under 100 um, registers free       +0.057      -0.415       0.854       load on 6 repair buffers
+17     registers held in place only                +0.145      -0.382       0.851       load on 4 repair buffers
+18     long clock wires buffered                   -3.501      -1.231       2.990       tree latency 8 to 11 ns
+19     leaf clusters split at 60 um                +0.154      -0.046       1.364       slew on 2 pins
+20     leaf clusters split across the SRAM row     .           .            .           detailed route left 565 markers
+21     run 14's settings again                     +0.263      -0.010       0.641       clock slew 365 ps on 10 pins
+=====  ==========================================  ==========  ===========  ==========  ================================
+
+Skew is the chip-wide core_clk figure of the skew script at the slow
+corner. Run 14 showed that registers which the repair after routing moves
+or sizes come out late: with them free (runs 16 and 17) 94 to 109
+endpoints missed hold by up to 0.41 ns. A leaf cluster of run 13's tree
+spans the spine's SRAM row and is routed round it, which gives its ten
+registers a clock slew of 365 ps at the typical corner against 150 ps.
+Smaller clusters or split leaves moved the SRAM and band clock pins and
+broke the skew limit, and buffering long clock wires rebuilt the tree
+far too late. Run 21 is therefore run 14 rebuilt, and it repeated run
+14's figures exactly. Its two misses stand in signoff/pending: one hold
+path of 0.010 ns at the fast corner, whose capture register is on that
+leaf, and the leaf's clock slew.
+
+The project checks on run 21 gave the same flat timing as run 12 within
+20 ps (worst hold +0.025 ns at the fast corner), a core_clk skew of 0.641
+ns, hold buffers of 3.89%, a clean floorplan check, and all ten chains
+shifting. The four-state run on the routed netlists failed: scan_out[8]
+now carries ``u_crossband_check.lane[3][10]``, which holds an unwritten
+history word, unknown in 796 of 38,535 judged cycles, while its lane is
+not valid. The alarm pins and ``spi_miso`` were never unknown.

@@ -134,6 +134,72 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock tree branches"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n", "u_chip_regs.read_toggle", "u_spi_slave.late_toggle", "u_spi_slave.request_toggle"]
+reason = "chip select and the SPI frame, late-read and read-data toggles pass two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi_slave.request_command", "u_spi_slave.request_wdata"]
+reason = "the held command and write data are taken into core_clk after the synchronized frame toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_chip_regs.read_data"]
+reason = "the held read data is loaded into the SPI shift register after the synchronized read-data toggle"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_test_ctrl.u_core_reset_sync.sync_stage2", "u_test_ctrl.spi_armed"]
+reason = "the synchronized chip reset and the arming register reset the SPI frame logic asynchronously; the arming releases it only while spi_cs_n is high, when spi_sck does not run"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_band*.rst_n"]
+reason = "each band synchronizes rst_n to its own clocks, and the band's sign-off checks those synchronizers"
+
+# Synthesis folds the synchronizer's scan bypass into the clear tree as
+# rst_n AND (test_mode OR sync_stage2), since the bypass input is rst_n too,
+# so the pad reaches every clear pin beside the synchronizer. Assertion is
+# asynchronous by design, and release still waits for sync_stage2.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "rst_n asserts every clear asynchronously and is released through the reset synchronizers, whose output gates the same clear tree"
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = ["rst_n"]
+reason = "in shift the reset synchronizers are bypassed and every reset comes from the rst_n pad"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in"]
+reason = "scan_en is 0 in func, so the scan inputs reach no register"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["u_spi_slave.mosi_shift[43]"]
+to     = ["scan_out"]
+reason = "the scan outputs carry the chains' last registers, which the tester reads only in shift"
+
 # ----------------------------------------------------------------------------
 # Project goals
 # ----------------------------------------------------------------------------
