@@ -5,10 +5,14 @@
 include = "signoff/cmc_chip.limits.toml"
 design  = "designs/cmc_chip.json"
 
+# The chip's GDS by name: cmc_chip with seal ring and fill, sealed without fill
+[vars]
+chip_gds = "cmc_chip"
+
 [files]
 synth = "build/cmc_chip/synth/netlist.v"
 def   = "build/cmc_chip/handoff/cmc_chip.def"
-gds   = "build/cmc_chip/gds/cmc_chip.gds"
+gds   = "build/cmc_chip/gds/$chip_gds.gds"
 
 # ----------------------------------------------------------------------------
 # Modes and corners
@@ -48,6 +52,11 @@ name = "cmc_band"
 lef  = "build/cmc_band/handoff/cmc_band.lef"
 gds  = "build/cmc_band/handoff/cmc_band.gds"
 lib  = { slow = "build/cmc_band/handoff/cmc_band_slow.lib", typical = "build/cmc_band/handoff/cmc_band_typ.lib", fast = "build/cmc_band/handoff/cmc_band_fast.lib" }
+# The netlist simulations take the band by its routed netlist. By its RTL
+# from a random start, a band whose reset synchronizer's last stage starts
+# at 0 sees no falling reset edge, and its clock-gated registers keep their
+# start values, which the level-sensitive clear pins of the netlist do not.
+model = "build/cmc_band/handoff/cmc_band.v"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
