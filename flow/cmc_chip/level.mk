@@ -53,8 +53,10 @@ cmc_chip_STAGE_FILES_5_2_route            := flow/cmc_chip/route_repair.tcl flow
 
 $(eval $(call level_flow,cmc_chip))
 
-# Synthesis times the band by its slow view
+# Synthesis times the band by its slow view, and sign-off's netlist
+# simulations take the band's routed netlist, which the bench checks look for
 $(BUILD)/cmc_chip/synth/netlist.v: $(cmc_band_VIEWS)/cmc_band_slow.lib
+cmc_chip-bench: $(cmc_band_VIEWS)/cmc_band_slow.lib
 
 # The band's views come from its routed layout
 $(cmc_band_VIEWS)/cmc_band_slow.lib:
