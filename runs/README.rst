@@ -260,9 +260,20 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 371,910 um2
      - routing.rst
+   * - 22
+     - cc3ae53
+     - chip, run 21 signed off whole
+     - sign-off FAIL
+     - func +0.263
+     - 0
+     - -0.010
+     - 0
+     - 3,132 markers
+     - 371,910 um2
+     - routing.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
 5 and 6 are shown in cmc_band_placed.png and cmc_chip_placed.png, the
-routed layouts of runs 7 and 12 in cmc_band_routed.png and
+routed layouts of runs 7 and 21 in cmc_band_routed.png and
 cmc_chip_routed.png.

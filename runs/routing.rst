@@ -209,3 +209,47 @@ shifting. The four-state run on the routed netlists failed: scan_out[8]
 now carries ``u_crossband_check.lane[3][10]``, which holds an unwritten
 history word, unknown in 796 of 38,535 judged cycles, while its lane is
 not valid. The alarm pins and ``spi_miso`` were never unknown.
+
+5 Whole sign-off of the chip (run 22)
+=====================================
+
+Run 22 signed off run 21's chip whole (``signoff run
+signoff/cmc_chip.toml --record``, configuration at commit cc3ae53), with
+the band by its run of the same GDS. Its verdict was SIGNOFF FAIL. The
+checks are listed in the following table, with the configuration changes
+that followed and the partial runs that show them.
+
+===========  ======  ======================================================================
+Check        Run 22  After it
+===========  ======  ======================================================================
+structure    fail    lockup latches listed under ``[[allow]]``; passes (--only)
+crossings    fail    SPI synchronizers, qualified data, resets and scan named; passes
+                     (--only); the reset, scan and chip-select entries are taken on their
+                     reasons and not verified
+gatesim      fail    the band simulated by its routed netlist; 18 of 18 pass (--only)
+slack        open    hold -0.010 ns on one path at the fast corner
+clocks       open    clock slew 365 ps at the typical corner on 10 registers
+lvs          fail    the same 4 items on the sealed GDS without fill (--only)
+drc          fail    3,132 back-end markers, see below
+others       pass    lock, size, design, placement, antenna, bench, parasitics, grid,
+                     electrical, equiv, corners, constrained, sdc, exceptions, coverage,
+                     macros, routing, power, ir, rtl, mutants
+===========  ======  ======================================================================
+
+The gate-level runs of the chip bench failed from random starts with the
+band simulated by its RTL. A band whose reset synchronizer's last stage
+started at 0 saw no falling reset edge, so its clock-gated ``code_base``
+registers (``rtl/band_regs.v``) kept their random start values, which the
+level-sensitive clear pins of a netlist do reset. With the band's routed
+netlist as its model every run passes.
+
+The DRC markers are the kit's seal ring against the pad ring (Seal.l 997,
+Seal.b 25 on each layer), Metal2 spacing and width at fill squares that
+overlap wires inside the band outlines (M2.b 659, M2.a 233, TV2.a 32) and
+TopMetal2 spacing (TM2.b 19). The 980 Pad.fR markers of the kit's bond
+pads are noted and not counted by sign-off. LVS fails alike with and
+without fill: wires touch the Metal1 inside the north pad ring's filler
+cells, the ``adc1_clk`` pad net and its tree root are opened and shorted at
+the root buffer near the north core edge, VDD, VSS and IOVDD meet at one
+antenna diode, and device layers lie over cells at the core's north edge.
+These are the open work of the pad ring and fill.

@@ -11,51 +11,78 @@ each satellite across bands and tests code-carrier divergence, and three
 SRAMs for the cross-band histories and the alarm log. Eleven SRAMs are
 used in all.
 
-![Placed chip, run 6](runs/cmc_chip_placed.png)
+![Routed chip](runs/cmc_chip_routed.png)
 
-The design is at its trial netlist: both levels are written at full size,
-tested, constrained and placed on the designed floorplan. Clock trees,
-routing, GDS and the whole sign-off follow. **It is not signed off.**
+Both levels are routed to GDS and run through the whole sign-off. The
+band's sign-off is OPEN on one item, its cell count against the
+specification. The chip's is FAIL (run 22): timing, power, IR, equivalence, coverage and mutants pass, one hold path of 0.010 ns and one leaf's clock slew are open, and DRC and LVS fail on the pad ring, the seal ring and the fill. **Neither level is signed
+off** (only SIGNOFF PASS counts). The RTL is frozen at commit 5007722
+(section below).
 
 ## Targets and measured results
 
 The following table compares the specification's targets with the
-figures measured so far. Timing is the slow corner (1.08 V, 125 C) with
-5% OCV, estimated at placement with ideal clocks. Run numbers refer to
-[runs/README.rst](runs/README.rst).
+measured figures. Timing is sign-off's, on extracted parasitics with 5%
+OCV, at the slow corner (1.08 V, 125 C) for setup and the worst corner for
+hold. Run numbers refer to [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func | 7.519 ns, slack >= 0 | band +0.18 ns, chip +0.29 ns (placed) | runs 5 and 6, b33dabe |
-| Core clock, scan_shift | 40 ns | band +0.67 ns, chip +3.46 ns (placed) | runs 5 and 6, b33dabe |
-| Band size | 17,000 cells | 39,823 cells at 6 channels (miss, listed) | run 5, b33dabe |
-| Spine size | 13,000 cells | 15,637 cells | run 6, b33dabe |
+| Core clock, func, band | 7.519 ns, slack >= 0 | setup +0.523 ns, hold +0.074 ns | run 7, 41c4d05 |
+| Core clock, func, chip | 7.519 ns, slack >= 0 | setup +0.263 ns, hold -0.010 ns on one path (open, listed) | run 21/22, 33639ef |
+| Core clock, scan_shift | 40 ns | band +0.825 ns, chip +1.64 ns | runs 7 and 21/22 |
+| Flat timing across the hierarchy | slack >= 0, both modes, slow and fast | worst setup +0.157 ns, worst hold +0.025 ns | run 21/22, 33639ef |
+| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.49 ns (5.20 ns to the lockup latches in shift), sample clocks 2.36 ns (3.12 ns to their lockup latches), spi_sck 2.26 ns | run 21/22, 33639ef |
+| Skew, core_clk chip-wide, both modes | at most 0.7 ns | 0.641 ns in both modes (slow), 0.29 ns (fast) | run 21/22, 33639ef |
+| Skew, each sample clock | at most 0.6 ns | 0.182 ns (slow), 0.115 ns (fast) | run 21/22, 33639ef |
+| Hold buffers | under 8% of cell area | band 0.46%, chip 3.89% | runs 7 and 21/22 |
+| Band size | 17,000 cells | 37,844 logic cells at 6 channels (miss, listed) | run 7, 41c4d05 |
+| Spine size | 13,000 cells | 15,594 cells after synthesis | run 21/22, 33639ef |
 | Channels per band | 8 planned, 6 to 10 accepted | 6, nearest 17,000 cells | run 1, ddf0ece |
-| Channel result spacing | at most 8 core cycles | 8 | band bench workload, 5a4d73b |
-| Partition utilization | 52% | outline sized at 52% after a 15% tree and repair allowance | run 5, b33dabe |
-| Plain channel between bands | at most 40 um | 39.84 um | run 6, b33dabe |
-| Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 6, b33dabe |
-| Insertion delay, skew | 6.0 ns, 0.7 / 0.6 ns | not measured (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
-| Static IR drop | 1.0% band, 2.0% top | not measured (no routing yet) | |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| Channel result spacing | at most 8 core cycles | 8 | band bench, run 7 |
+| Partition utilization | 52% | outline sized at 52%; 50.1% after routing | run 7, 41c4d05 |
+| Plain channel between bands | at most 40 um | 39.84 um | run 21/22, 33639ef |
+| Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 21/22, 33639ef |
+| Static IR drop | 1.0% band, 2.0% top | band 0.036%, chip passes (2.0% limit) | runs 7 and 21/22 |
+| DRC, LVS | clean | band clean, chip DRC 3,132 markers, LVS 4 items fail (listed) | runs 7 and 21/22 |
+| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip passes (90% limit) | runs 7 and 21/22 |
+| Power (typical, workload) | none | band 13.8 mW, chip see runs/routing.rst | runs 7 and 21/22 |
+
+## RTL freeze
+
+The RTL is frozen at commit 5007722, the last commit that changed `rtl/`.
+At the freeze the band's outline at 52% utilization is 1,453.44 x
+1,462.86 um (2.126 mm2) and the chip's die is 3,792.96 x 4,120.20 um
+(15.63 mm2). After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
 
 ## What is closed and what is open
 
-Closed at this stage: the specification, interface and review table
-([doc/](doc/)); the RTL of every unit of both levels with its SRAM, clock
-gate, clock mux and synchronizer wrappers; both testbenches from the
-specification (seven band runs, nine chip runs, all passing in Verilator
-and in the simulator) with their reference models; constraints by level
-and mode; the flow through detailed placement with the project's
-floorplan, pin, macro, power-grid and scan hooks; CI.
+Closed: the specification, interface and review table ([doc/](doc/));
+the RTL of every unit of both levels; both testbenches from the
+specification, with their reference models; constraints by level and
+mode; the flow from synthesis to GDS at both levels, with scan, clock
+trees, routing, repair on the routed wires, fill cells, the seal ring and
+the hand-off views; the project's own checks (scan shift simulation,
+four-state simulation, flat timing, insertion and skew, hold-buffer
+share, floorplan and scan check, routed equivalence of the band), each
+seen to fail on a bad input; CI.
 
-Open items stand in [signoff/pending](signoff/pending) with their figures:
-the band's size against the specification, the stages after placement at
-both levels, and the chip's mutation score. The locked planned sizes
-(34,000 and 26,000 cells) are twice the specification's 17,000 and 13,000;
-project goals in the sign-off configurations hold the specification's
-figures, and pending rows say so.
+Open items stand in [signoff/pending](signoff/pending) with their
+figures. The locked planned sizes (34,000 and 26,000 cells) are twice the
+specification's 17,000 and 13,000; project goals in the sign-off
+configurations hold the specification's figures, and pending rows say so.
+Weaknesses found by probes and reasoning are listed in the following
+table.
+
+| Weakness | State |
+|---|---|
+| A loop-engine update that lands while a channel is starting writes the word registers directly, so the restarted channel can take a torn start word until the loop's own load a few samples later | open; the specification does not define the case, and no bench run reaches it |
+| The band's dump-writer sample count above bit 24 is tested by no bench (2^25 samples) | open; mutant survivor of the band |
+| Four chip mutants survive: two registers whose missing reset no output can show, an idle history read, and the enable hold that only the band bench can reach | listed in runs/routing.rst |
+| The four-state RTL run does not see unknowns that reach branch conditions; the routed-netlist run does | the netlist run is the one that counts |
+| Chain 9 mixes 33 falling-edge registers with rising-edge ones; it shifts in 1,568 cycles for 1,571 registers and one lockup latch | tester count taken from the scan shift simulation |
+| The chip's routed netlist is not proved equal to its RTL by the project's equivalence check (pad cells of the dropped scan outputs have no partner); sign-off's own equivalence and RTL checks cover it | open |
 
 ## Tools
 
@@ -73,21 +100,25 @@ which tool runs each step; their command lines live in `tools/`.
 
 runs every CI step and ends with one summary line: the tool check, the
 phase-monitor unit bench (and its failing spoiled case), the band's and
-the chip's `signoff run --only lock,design,bench`, the band flow through
-detailed placement with its gate checks (unconstrained endpoints,
+the chip's `signoff run --only lock,design,bench,mutants`, the band flow
+through detailed placement with its gate checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 the equivalence check of the placed band netlist against the RTL, the
 floorplan and scan check, `signoff run --early` on the placed band, and
 `signoff run --early` on the synthesized chip. `.ci/run` installs the
-system packages and calls it.
+system packages and calls it. A clean checkout passed it in 13 min 47 s.
 
 ## Building
 
-`make` rebuilds every result from the committed files into `build/`:
-`make cmc_band-place cmc_band-timing cmc_band-views` for the band,
-`make cmc_chip-place cmc_chip-timing` for the chip, and `<level>-picture`,
-`<level>-check` and `<level>-early` for pictures, the floorplan check and
-the early sign-off. `THREADS=N` sets the thread count of every step.
+`make` rebuilds every result from the committed files into `build/`.
+`make signoff` builds both levels to GDS, signs each off whole, the band
+first, and then runs the project's own checks with their failing bad
+inputs. Single steps: `<level>-place`, `<level>-route`, `<level>-handoff`
+(GDS, DEF, netlist, SPEF, SDC and, for the band, LEF and one Liberty view
+a corner), `cmc_chip-gds` (seal ring and fill), `<level>-check`,
+`<level>-check-routed`, `<level>-hold`, `scan-shift`, `four-state`,
+`cmc_chip-flat-timing` and `cmc_chip-skew`. `THREADS=N` sets the thread
+count of every step.
 
 ## Layout of the repository
 
@@ -98,6 +129,6 @@ the early sign-off. `THREADS=N` sets the thread count of every step.
 | `model/`, `tb/`, `tests/` | reference models, testbenches, unit benches and test inputs |
 | `designs/`, `signoff/` | sign-off design descriptions, configurations, locked limits, pending list |
 | `flow/` | constraints, flow settings and hooks of each level |
-| `scripts/` | CI driver and the floorplan check |
+| `scripts/` | CI driver, floorplan check, scan trace, flat timing and skew scripts |
 | `tools/` | tool command lines, synthesis script and tool notes |
 | `runs/` | runs table, run records and layout pictures |
