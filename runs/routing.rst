@@ -230,7 +230,7 @@ gatesim      fail    the band simulated by its routed netlist; 18 of 18 pass (--
 slack        open    hold -0.010 ns on one path at the fast corner
 clocks       open    clock slew 365 ps at the typical corner on 10 registers
 lvs          fail    the same 4 items on the sealed GDS without fill (--only)
-drc          fail    3,132 back-end markers, see below
+drc          fail    485 markers counted, see below
 others       pass    lock, size, design, placement, antenna, bench, parasitics, grid,
                      electrical, equiv, corners, constrained, sdc, exceptions, coverage,
                      macros, routing, power, ir, rtl, mutants
@@ -243,11 +243,15 @@ registers (``rtl/band_regs.v``) kept their random start values, which the
 level-sensitive clear pins of a netlist do reset. With the band's routed
 netlist as its model every run passes.
 
-The DRC markers are the kit's seal ring against the pad ring (Seal.l 997,
-Seal.b 25 on each layer), Metal2 spacing and width at fill squares that
-overlap wires inside the band outlines (M2.b 659, M2.a 233, TV2.a 32) and
-TopMetal2 spacing (TM2.b 19). The 980 Pad.fR markers of the kit's bond
-pads are noted and not counted by sign-off. LVS fails alike with and
+Of the back end's 3,132 markers sign-off counts 485: the kit's seal ring
+against the pad ring (Seal.l 199, Seal.b 25 on each of ten layers), the
+pad ring's supply wiring (TV2.a 32, TM2.b 19, TM2.bR 3, TM1.b 1, V1.a 1)
+and density below its minimum in global Activ (AFil.g, 35%) and in one or
+two 800 um windows of Activ, Metal1 and Metal2. The rest lie inside black
+boxes, among them the 956 Pad.fR markers of the kit's bond pads, which
+sign-off notes and does not count. The chip's power with its four bands
+is 72.5 mW on the workload at the typical corner, its static drop 0.50%,
+and its coverage 99.6% of lines and 98.4% of branches. LVS fails alike with and
 without fill: wires touch the Metal1 inside the north pad ring's filler
 cells, the ``adc1_clk`` pad net and its tree root are opened and shorted at
 the root buffer near the north core edge, VDD, VSS and IOVDD meet at one

@@ -15,7 +15,7 @@ used in all.
 
 Both levels are routed to GDS and run through the whole sign-off. The
 band's sign-off is OPEN on one item, its cell count against the
-specification. The chip's is FAIL (run 22): timing, power, IR, equivalence, coverage and mutants pass, one hold path of 0.010 ns and one leaf's clock slew are open, and DRC and LVS fail on the pad ring, the seal ring and the fill. **Neither level is signed
+specification. The chip's is FAIL (run 22): timing, power, IR, equivalence, coverage and mutants pass, one hold path of 0.010 ns and one leaf's clock slew are open, and DRC and LVS fail on the pad ring, the seal ring and the fill density. **Neither level is signed
 off** (only SIGNOFF PASS counts). The RTL is frozen at commit 5007722
 (section below).
 
@@ -43,10 +43,10 @@ hold. Run numbers refer to [runs/README.rst](runs/README.rst).
 | Partition utilization | 52% | outline sized at 52%; 50.1% after routing | run 7, 41c4d05 |
 | Plain channel between bands | at most 40 um | 39.84 um | run 21/22, 33639ef |
 | Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 21/22, 33639ef |
-| Static IR drop | 1.0% band, 2.0% top | band 0.036%, chip passes (2.0% limit) | runs 7 and 21/22 |
-| DRC, LVS | clean | band clean, chip DRC 3,132 markers, LVS 4 items fail (listed) | runs 7 and 21/22 |
-| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip passes (90% limit) | runs 7 and 21/22 |
-| Power (typical, workload) | none | band 13.8 mW, chip see runs/routing.rst | runs 7 and 21/22 |
+| Static IR drop | 1.0% band, 2.0% top | band 0.036%, chip 0.50% | runs 7 and 21/22 |
+| DRC, LVS | clean | band clean, chip DRC 485 markers (seal ring, pad ring supply wiring, fill density), LVS 4 items fail, all listed | runs 7 and 21/22 |
+| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.4% | runs 7 and 21/22 |
+| Power (typical, workload) | none | band 13.8 mW, chip 72.5 mW with the bands | runs 7 and 21/22 |
 
 ## RTL freeze
 
