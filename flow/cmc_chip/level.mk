@@ -72,7 +72,8 @@ CI_TARGETS += cmc_chip-bench cmc_chip-early-synth
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r
 
-# The kit's seal ring goes into the top cell of the merged GDS, and the
+# The kit's seal ring takes its width along y, so the die's height is given
+# as its width. The seal ring goes into the top cell of the merged GDS, and the
 # project's fill after it, since the kit's fill script did not end in 15
 # minutes on this die
 .PHONY: cmc_chip-gds
@@ -83,7 +84,7 @@ cmc_chip-gds: cmc_chip-route
 	  $(cmc_chip_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT_RUN) $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd input=$(cmc_chip_RESULTS)/6_final.gds -rd output=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
-	  -rd width=$$1 -rd height=$$2 > $(BUILD)/cmc_chip/gds/sealring.log 2>&1 \
+	  -rd width=$$2 -rd height=$$1 > $(BUILD)/cmc_chip/gds/sealring.log 2>&1 \
 	  || { tail -20 $(BUILD)/cmc_chip/gds/sealring.log; exit 1; }
 	@klayout -b -r scripts/chip_fill.py -rd input=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
 	  -rd output=$(BUILD_REAL)/cmc_chip/gds/filled.gds -rd threads=$(THREADS) \
