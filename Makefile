@@ -218,7 +218,7 @@ $(1)-early: $(1)-place
 $(1)-early-synth: $(BUILD)/$(1)/synth/netlist.v
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/synth/netlist.v
 
-$(1)_BENCH_CHECKS ?= lock,design,bench,mutants
+$(1)_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 $(1)-bench:
 	signoff run signoff/$(1).toml --only $$($(1)_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).bench
 

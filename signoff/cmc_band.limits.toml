@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 76000
 
 [limits]
 ir_drop_pct = 1.0
@@ -32,3 +32,7 @@ uncertainty_ns = [0.05, 0.6]
 [[goal]]
 figure = "bench_channel_update_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 2126200

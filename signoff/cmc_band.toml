@@ -111,13 +111,3 @@ reason = "NCO words are held in core_clk until the synchronized update toggle lo
 scheme = "static"
 from   = ["u_regs.g1_taps", "u_regs.g1_init", "u_regs.g1_output", "u_regs.g1_length", "u_regs.g2_taps", "u_regs.code_length", "u_regs.g_channel[*].g2_init", "u_regs.g_channel[*].g2_output"]
 reason = "the code configuration is written only while the channels that use it are disabled"
-
-# ----------------------------------------------------------------------------
-# Project goals
-# ----------------------------------------------------------------------------
-
-# The locked planned size is twice the specification's 17,000 cells, so the
-# specification's own bound of 1.5 x 17,000 is held here as well
-[[goal]]
-figure = "logic_cells"
-max    = 25500

@@ -56,3 +56,7 @@ modes = ["func"]
 output_ns = [0.0, 8.0]
 load_ff = 10000
 against = "pin"
+
+[[goal]]
+figure = "die_area_um2"
+max = 15627800

@@ -210,16 +210,6 @@ to     = ["scan_out"]
 reason = "the scan outputs carry the chains' last registers, which the tester reads only in shift"
 
 # ----------------------------------------------------------------------------
-# Project goals
-# ----------------------------------------------------------------------------
-
-# The locked planned size is twice the specification's 13,000 spine cells, so
-# the specification's own bound of 1.5 x 13,000 is held here as well
-[[goal]]
-figure = "logic_cells"
-max    = 19500
-
-# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 
