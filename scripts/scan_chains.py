@@ -36,10 +36,12 @@ CLOCK_CELLS = [
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+$")
 
 # Times in quarter periods of core_clk: rising edges at 0 mod 4, falling at 2
-# mod 4. The bench drives scan_in a quarter after a rising edge and samples
-# scan_out a quarter before the next one.
+# mod 4. The bench drives scan_in and samples scan_out together, a quarter
+# period before each rising edge. Driven after the rising edge instead, a
+# falling-edge register at the head of a chain would take the bit within the
+# cycle that drove it and the chain would shift one cycle short.
 QUARTERS = 4
-DRIVE_TIME = 1
+DRIVE_TIME = 3
 SAMPLE_OFFSET = 3
 
 
@@ -268,6 +270,8 @@ def trace_chain(library, top, in_port, out_port, clock_port, mode_port, members)
     inversion = 0
     time = DRIVE_TIME
     flops = latches = falling = 0
+    races = []
+    latch_before = None
     while True:
         successors = scan_successors(library, context, net)
         if len(successors) != 1:
@@ -301,6 +305,11 @@ def trace_chain(library, top, in_port, out_port, clock_port, mode_port, members)
             time = next_edge(time, 2 * polarity)
             flops += 1
             falling += polarity
+
+            # A latch that opens at the edge where this register captures races it
+            if latch_before is not None and latch_before[1] == 2 * polarity:
+                races.append("%s opens at the edge where %s captures" % (latch_before[0], name))
+            latch_before = None
         else:
             gate = pins.get("GATE_N", pins.get("GATE"))
             polarity = port_inversion(library, context, gate, clock_port, mode_port)
@@ -308,6 +317,7 @@ def trace_chain(library, top, in_port, out_port, clock_port, mode_port, members)
             open_phase = 2 * (polarity ^ low_active)
             time = latch_output(time, open_phase)
             latches += 1
+            latch_before = (name, open_phase)
         outputs = [(pins.get("Q"), 0), (pins.get("Q_N"), 1)]
         outputs = [(net, flip) for net, flip in outputs if net is not None and net in module.loads]
         used = [(net, flip) for net, flip in outputs if scan_successors(library, context, net)]
@@ -317,7 +327,8 @@ def trace_chain(library, top, in_port, out_port, clock_port, mode_port, members)
         inversion ^= flip
     sample = next_edge(time - 1, SAMPLE_OFFSET)
     cycles = (sample - SAMPLE_OFFSET) // QUARTERS
-    return {"flops": flops, "latches": latches, "falling": falling, "cycles": cycles, "inversion": inversion}
+    return {"flops": flops, "latches": latches, "falling": falling, "cycles": cycles, "inversion": inversion,
+            "races": races}
 
 
 def count_flops(library, module, context_path=()):
@@ -373,17 +384,31 @@ def main():
               % (chain, result["flops"], result["falling"], result["latches"], result["cycles"],
                  "inverted" if result["inversion"] else "not inverted"))
 
+    # A chain shifts one cycle per flip-flop. Lockup latches are transparent
+    # stages and count for nothing, so a bit lost on a rising to falling step
+    # shows as a shortfall here.
+    for chain, result in results:
+        if result["cycles"] != result["flops"]:
+            print("chain %d: %d shift cycles for %d flip-flops" % (chain, result["cycles"], result["flops"]))
+            status = 1
+        for race in result["races"]:
+            print("chain %d: lockup latch %s" % (chain, race))
+            status = 1
+
     outside = len(count_flops(library, top) - members)
     print("flip-flops outside the chains: %d" % outside)
-    if status or outside:
+    if outside or len(results) != args.chains:
         return 1
 
+    # Lengths go to the bench even when a count is short, so that the
+    # simulation shows the lost bit too
     with open(args.args, "w") as handle:
         handle.write("+chains=%d\n" % args.chains)
         for chain, result in results:
             handle.write("+cycles_%d=%d\n" % (chain, result["cycles"]))
+            handle.write("+registers_%d=%d\n" % (chain, result["flops"]))
             handle.write("+inverted_%d=%d\n" % (chain, result["inversion"]))
-    return 0
+    return status
 
 
 if __name__ == "__main__":

@@ -114,6 +114,7 @@ module scan_shift_tb;
     // ========================================================================
 
     int cycles [CHAINS];
+    int registers [CHAINS];
     bit inverted [CHAINS];
     int longest = 0;
     int chains_given;
@@ -125,11 +126,15 @@ module scan_shift_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (!$value$plusargs($sformatf("cycles_%0d=%%d", chain), cycles[chain]))
                 $fatal(1, "scan shift: no length for chain %0d", chain);
+            if (!$value$plusargs($sformatf("registers_%0d=%%d", chain), registers[chain]))
+                $fatal(1, "scan shift: no register count for chain %0d", chain);
             if (!$value$plusargs($sformatf("inverted_%0d=%%d", chain), value))
                 $fatal(1, "scan shift: no polarity for chain %0d", chain);
             inverted[chain] = value[0];
             if (cycles[chain] > longest)
                 longest = cycles[chain];
+            if (registers[chain] > longest)
+                longest = registers[chain];
         end
     endtask
 
@@ -150,19 +155,18 @@ module scan_shift_tb;
         for (int chain = 0; chain < CHAINS; chain++)
             state[chain] = 32'h1D872B41 + 32'h01000193 * chain;
 
-        // scan_in changes a quarter period after each rising edge, and scan_out
-        // is sampled a quarter period before the next one
+        // scan_out is sampled and scan_in changes a quarter period before each
+        // rising edge, which gives a falling-edge register at the head of a
+        // chain its own shift cycle
         @(posedge core_clk);
         for (int step = 0; step < total; step++) begin
-            #(PERIOD / 4);
+            #(3 * PERIOD / 4);
             for (int chain = 0; chain < CHAINS; chain++) begin
+                response[chain].push_back(scan_out[chain]);
                 state[chain] = lfsr_step(state[chain]);
                 scan_in[chain] = state[chain][0];
                 stimulus[chain].push_back(state[chain][0]);
             end
-            #(PERIOD / 2);
-            for (int chain = 0; chain < CHAINS; chain++)
-                response[chain].push_back(scan_out[chain]);
             @(posedge core_clk);
         end
     endtask
@@ -194,6 +198,7 @@ module scan_shift_tb;
         int  mismatches;
         int  delay;
         bit  flipped;
+        bit  passed;
         string found;
 
         read_lengths();
@@ -206,13 +211,14 @@ module scan_shift_tb;
         #(2 * PERIOD);
         shift(total);
 
+        // Every chain must shift exactly one cycle per register
         for (int chain = 0; chain < CHAINS; chain++) begin
             unknown = 0;
             mismatches = 0;
-            for (int step = cycles[chain]; step < total; step++) begin
+            for (int step = registers[chain]; step < total; step++) begin
                 if ($isunknown(response[chain][step]))
                     unknown++;
-                else if (response[chain][step] !== (stimulus[chain][step - cycles[chain]] ^ inverted[chain]))
+                else if (response[chain][step] !== (stimulus[chain][step - registers[chain]] ^ inverted[chain]))
                     mismatches++;
             end
             delay = measured_delay(chain, total, flipped);
@@ -220,10 +226,11 @@ module scan_shift_tb;
                 found = "no delay matches";
             else
                 found = $sformatf("follows after %0d%s", delay, flipped ? " inverted" : "");
-            $display("chain %0d  length %0d cycles  %s  %0d unknown  %0d mismatches  %s",
-                     chain, cycles[chain], found, unknown, mismatches,
-                     (unknown == 0 && mismatches == 0) ? "PASS" : "FAIL");
-            if (unknown != 0 || mismatches != 0)
+            passed = unknown == 0 && mismatches == 0 && cycles[chain] == registers[chain];
+            $display("chain %0d  %0d registers  traced %0d cycles  %s  %0d unknown  %0d mismatches  %s",
+                     chain, registers[chain], cycles[chain], found, unknown, mismatches,
+                     passed ? "PASS" : "FAIL");
+            if (!passed)
                 failures++;
         end
 

@@ -150,6 +150,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last  [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $ordered [expr {2 * $first}] [expr {2 * $last + 1}]]
 
+    # Falling-edge registers lead the chain. A falling-edge register behind a
+    # rising-edge one takes the bit that the rising one took half a cycle
+    # before, so the chain would hold one bit less than it has registers.
+    set falling_members {}
+    set rising_members {}
+    foreach {inst root} $members {
+        if {[scan_falling $inst]} {
+            lappend falling_members $inst $root
+        } else {
+            lappend rising_members $inst $root
+        }
+    }
+    set members [concat $falling_members $rising_members]
+
     # A chain may not end on a synchronizer's first stage, nor on a falling-edge
     # register, which would leave its scan output half a cycle: the last register
     # that may end it moves to the end
@@ -181,11 +195,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_root ""
     set previous_clock ""
     set previous_inst ""
+    set previous_falling 0
+    set chain_lockups 0
     foreach {inst root} $members {
         set scan_in [$inst findITerm SCD]
+        set falling [scan_falling $inst]
+        if {$previous_inst ne "" && $falling && !$previous_falling} {
+            utl::error FLW 917 "scan stitch: chain $in_name passes from rising to falling edge at [$inst getName]"
+        }
 
-        # Lockup latch where the chain passes to another clock branch
-        if {$previous_root ne "" && $root ne $previous_root} {
+        # Lockup latch where the chain passes to another clock branch on the
+        # same edge. It is open while the previous register's clock pin is low,
+        # so the bit moves on half a cycle after its launch and the skew between
+        # the branches cannot race it. A falling to rising step gets none,
+        # because its half cycle already covers the skew and a latch on that
+        # clock would open at the edge where the next register captures.
+        if {$previous_root ne "" && $root ne $previous_root && $falling == $previous_falling} {
             lassign [$previous_inst getLocation] x y
             set latch [scan_new_inst sg13g2_dllrq_1 scan_lockup_$lockup_count $x $y]
             set tie [scan_new_inst sg13g2_tiehi scan_lockup_tie_$lockup_count $x $y]
@@ -197,6 +222,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set previous_net [odb::dbNet_create $stitch_block scan_lockup_q_$lockup_count]
             [$latch findITerm Q] connect $previous_net
             incr lockup_count
+            incr chain_lockups
         }
 
         $scan_in connect $previous_net
@@ -204,6 +230,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_root $root
         set previous_clock [[$inst findITerm CLK] getNet]
         set previous_inst $inst
+        set previous_falling $falling
     }
 
     # Scan output: the constant driver of the port goes, a buffer joins the last register
@@ -228,7 +255,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm X] connect $out_net
 
-    utl::info FLW 914 "scan stitch: chain $in_name -> $out_name, [expr {[llength $members] / 2}] flip-flops"
+    utl::info FLW 914 "scan stitch: chain $in_name -> $out_name, [expr {[llength $members] / 2}] flip-flops, [expr {[llength $falling_members] / 2}] on the falling edge first, $chain_lockups lockup latches"
 }
 # New latches, ties and buffers join the supply nets
 global_connect
