@@ -197,6 +197,23 @@ scan-shift-bad: $(BAND_NETLIST)
 	@if $(call SCAN_SIM,,$(SIM_CHECKS)/broken/cmc_band.v,$(SIM_CHECKS)/band_chains.f,$(SIM_CHECKS)/scan_broken.log); then \
 	  echo "scan shift: the simulation passed a broken chain"; exit 1; fi
 	@echo "scan shift fails on a broken chain, as it must"
+	@$(MAKE) --no-print-directory scan-shift-bad-falling
+
+# A band netlist copy with one register moved to the falling edge by
+# tests/cases/scan_falling_step.sed must fail the trace on its shift count and
+# the simulation with the intact netlist's lengths
+.PHONY: scan-shift-bad-falling
+scan-shift-bad-falling: $(BAND_NETLIST)
+	@mkdir -p $(SIM_CHECKS)/falling
+	@$(call SCAN_TRACE,cmc_band,2,$(BAND_NETLIST),band)
+	@sed -f tests/cases/scan_falling_step.sed $(BAND_NETLIST) > $(SIM_CHECKS)/falling/cmc_band.v
+	@if cmp -s $(BAND_NETLIST) $(SIM_CHECKS)/falling/cmc_band.v; then \
+	  echo "scan shift: the falling-edge step found nothing to change in the netlist"; exit 1; fi
+	@if $(call SCAN_TRACE,cmc_band,2,$(SIM_CHECKS)/falling/cmc_band.v,falling); then \
+	  echo "scan shift: the trace passed a chain that loses a bit"; exit 1; fi
+	@if $(call SCAN_SIM,,$(SIM_CHECKS)/falling/cmc_band.v,$(SIM_CHECKS)/band_chains.f,$(SIM_CHECKS)/scan_falling.log); then \
+	  echo "scan shift: the simulation passed a chain that loses a bit"; exit 1; fi
+	@echo "scan shift fails on a chain that loses a bit, as it must"
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
