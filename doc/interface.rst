@@ -175,6 +175,38 @@ clock-gated and its history depth is 0. On enable it starts from code
 chip 0 with zero NCO phases, zero correlators and its loop's integral
 state cleared.
 
+The start of a channel begins in the first cycle in which its enable bit
+reads 1, which is the cycle before ``cfg_ready`` of the write that sets
+the bit. It ends in the last cycle before the core side sees the channel
+running. The enable is passed to the sample domain once no word written
+to that channel is pending and its earlier run has stopped. The channel
+takes its start words at the third ``adc_clk`` edge after that, and the
+core side sees it running two ``core_clk`` edges after that sample edge.
+The words taken at the start follow the write rules of the Landfall-CMC
+specification, section 4.3.
+
+The loop engine's updates of a restarted channel are dropped from the
+first cycle of the start until the first epoch strobe after the start
+has ended, because until then they are formed from the correlators of
+the channel's earlier run. The outcome of an update near the start is
+given in the following table.
+
+===================================  ========  ===========================================
+Loop update of the channel           Outcome   Words the channel runs with
+===================================  ========  ===========================================
+one cycle before the start           dropped   its start words
+in any cycle of the start            dropped   its start words
+one cycle after the start            dropped   its start words
+after the next epoch strobe          lands     the update's words from the next NCO load
+===================================  ========  ===========================================
+
+An update one cycle before the start finds the bit still clear, and the
+loop engine never updates a disabled channel. The channel keeps its start
+words, and its integral state stays cleared, until the loop engine updates
+it from correlators of its own. The first such update follows the first
+epoch for which the channel was enabled throughout. No word register
+changes while the sample side takes the start words.
+
 4 Band data formats
 ===================
 

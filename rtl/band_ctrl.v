@@ -28,6 +28,7 @@ module band_ctrl #(
     output wire [CHANNELS-1:0]  enable_loading,
     input  wire [CHANNELS-1:0]  word_pending,
     input  wire [CHANNELS-1:0]  running,
+    output wire [CHANNELS-1:0]  channel_running,
 
     input  wire                 bank_ready,
     output wire                 bank_ready_sync
@@ -300,7 +301,8 @@ module band_ctrl #(
             );
 
             // The channel loads its words again when it starts
-            assign enable_loading[index] = enable_request[index] & ~running_sync[index];
+            assign enable_loading[index]  = enable_request[index] & ~running_sync[index];
+            assign channel_running[index] = enable_request[index] & running_sync[index];
         end
     endgenerate
 

@@ -50,10 +50,12 @@ module band_regs #(
     output wire [CHANNELS*27-1:0]   g2_init_all,
     output wire [CHANNELS*27-1:0]   g2_output_all,
 
+    input  wire                     epoch_strobe,
     input  wire                     stream_start,
     input  wire                     loop_request,
     input  wire                     nco_busy,
     input  wire [CHANNELS-1:0]      enable_loading,
+    input  wire [CHANNELS-1:0]      channel_running,
     output wire [CHANNELS-1:0]      word_pending,
     output wire                     nco_flip
 );
@@ -170,8 +172,10 @@ module band_regs #(
     genvar index;
     generate
         for (index = 0; index < CHANNELS; index = index + 1) begin : g_channel
+            reg  restart_hold;
+
             wire selected       = channel == index;
-            wire updated        = update_valid & (update_channel == index);
+            wire updated        = update_valid & (update_channel == index) & ~restart_hold;
             wire enable_rise    = enable_write & cfg_wdata[index] & ~channel_enable[index];
             wire carrier_select = carrier_write & selected;
             wire code_select    = code_write & selected;
@@ -188,6 +192,19 @@ module band_regs #(
             reg [26:0] g2_output;
             reg        carrier_pending;
             reg        code_pending;
+
+            // Until the first epoch strobe after a restarted channel runs, the
+            // loop engine works from the correlators of its earlier run. Those
+            // updates are dropped, so no word moves under the start words.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    restart_hold <= 1'b0;
+                end else if (enable_rise) begin
+                    restart_hold <= 1'b1;
+                end else if (epoch_strobe && channel_running[index]) begin
+                    restart_hold <= 1'b0;
+                end
+            end
 
             // A loop update after the write replaces the pending word, one in
             // the same cycle loses to it

@@ -68,6 +68,7 @@ module cmc_band #(
     wire [CHANNELS-1:0] enable_loading;
     wire [CHANNELS-1:0] word_pending;
     wire [CHANNELS-1:0] running;
+    wire [CHANNELS-1:0] channel_running;
     wire                bank_ready;
     wire                bank_ready_sync;
 
@@ -95,6 +96,7 @@ module cmc_band #(
         .enable_loading   (enable_loading),
         .word_pending     (word_pending),
         .running          (running),
+        .channel_running  (channel_running),
         .bank_ready       (bank_ready),
         .bank_ready_sync  (bank_ready_sync)
     );
@@ -217,10 +219,12 @@ module cmc_band #(
         .code_integral_all    (code_integral_all),
         .g2_init_all          (g2_init_all),
         .g2_output_all        (g2_output_all),
+        .epoch_strobe         (epoch_strobe_q),
         .stream_start         (stream_header),
         .loop_request         (nco_request_loop),
         .nco_busy             (nco_busy),
         .enable_loading       (enable_loading),
+        .channel_running      (channel_running),
         .word_pending         (word_pending),
         .nco_flip             (nco_flip)
     );

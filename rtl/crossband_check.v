@@ -89,14 +89,18 @@ module crossband_check (
     // Cycle 2: read data registered
     reg signed [15:0] lane [0:3];
 
+    // A lane loads only its slot's read data and only when it is valid. The
+    // lane of a band with no result was never written, so it holds instead.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (i = 0; i < 4; i = i + 1) begin
                 lane[i] <= 16'sd0;
             end
-        end else begin
+        end else if (token[2]) begin
             for (i = 0; i < 4; i = i + 1) begin
-                lane[i] <= history_a_rdata[16*i +: 16];
+                if (slot_lanes[i]) begin
+                    lane[i] <= history_a_rdata[16*i +: 16];
+                end
             end
         end
     end

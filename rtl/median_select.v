@@ -130,7 +130,6 @@ module median_select #(
             token3_last      <= 1'b0;
             token3_slot      <= 4'd0;
             token3_candidate <= 4'd0;
-            read_word        <= 64'd0;
         end else begin
             token1_valid     <= read_grant;
             token1_first     <= (step == 4'd0);
@@ -147,7 +146,34 @@ module median_select #(
             token3_last      <= token2_last;
             token3_slot      <= token2_slot;
             token3_candidate <= token2_candidate;
-            read_word        <= history_a_rdata;
+        end
+    end
+
+    // A lane of the read word loads only with its slot's read data and only
+    // when it is valid. The lane of a band with no result was never written,
+    // so it holds instead.
+    reg [3:0] arrive_lanes;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            arrive_lanes[b] = 1'b0;
+            for (k = 0; k < CHANNELS; k = k + 1) begin
+                if (token2_slot == k[3:0]) begin
+                    arrive_lanes[b] = lane_valid[10*b + k];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= 64'd0;
+        end else if (token2_valid) begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (arrive_lanes[b]) begin
+                    read_word[16*b +: 16] <= history_a_rdata[16*b +: 16];
+                end
+            end
         end
     end
 

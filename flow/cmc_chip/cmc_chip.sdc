@@ -145,10 +145,11 @@ if {$mode ne "scan_shift"} {
 set_output_delay -clock core_clk -max 0.0 [get_ports {alarm[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {alarm[*]}]
 
-# The alarm register loads once per epoch (2,048 cycles at least, asserted
-# by the chip testbench), so the pins get two cycles. The output pad alone
-# takes about 4.5 ns into the board load at the slow corner, which one cycle
-# after the tree cannot hold.
+# The alarm register loads once per epoch, and an epoch is 2,048 cycles at
+# least. The chip testbench fails when the pins change twice within 1,024
+# cycles, so the pins get two cycles, with hold kept at the launch edge. The
+# output pad alone takes about 4.5 ns into the board load at the slow corner,
+# which one cycle after the tree cannot hold.
 if {$mode ne "scan_shift"} {
     set_multicycle_path 2 -setup -to [get_ports {alarm[*]}]
     set_multicycle_path 1 -hold  -to [get_ports {alarm[*]}]
@@ -158,12 +159,14 @@ if {$mode ne "scan_shift"} {
 # Scan ports
 # ============================================================================
 
-# The tester drives the scan inputs 8 to 12 ns after the core_clk pad edge
-# in shift, so the 4 ns insertion of the tree needs no hold delay on them.
-# Outside shift they are bounded below.
+# The tester drives the scan inputs 8 to 12 ns after the falling core_clk
+# pad edge in shift. A spine chain starts with the SPI's falling-edge
+# registers, which must take each bit half a cycle after it is driven, or
+# the chain shifts one cycle short. The 4 ns insertion of the tree needs no
+# hold delay on them. Outside shift they are bounded below.
 if {$mode eq "scan_shift"} {
-    set_input_delay -clock core_clk -max 12.0 [get_ports {scan_in[*] scan_en}]
-    set_input_delay -clock core_clk -min 8.0  [get_ports {scan_in[*] scan_en}]
+    set_input_delay -clock core_clk -clock_fall -max 12.0 [get_ports {scan_in[*] scan_en}]
+    set_input_delay -clock core_clk -clock_fall -min 8.0  [get_ports {scan_in[*] scan_en}]
 }
 
 set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
