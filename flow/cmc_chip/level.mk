@@ -18,6 +18,10 @@ cmc_chip_SLOW_LIBS  := $(IO_LIB_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
                        $(cmc_band_VIEWS)/cmc_band_slow.lib
+cmc_chip_FAST_LIBS  := $(IO_LIB_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                       $(cmc_band_VIEWS)/cmc_band_fast.lib
 cmc_chip_LEFS       := $(IO_LIB_DIR)/lef/sg13g2_io.lef \
                        $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                        $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
@@ -44,7 +48,8 @@ cmc_chip_STAGE_FILES_2_2_floorplan_macro  := flow/cmc_chip/macros.tcl
 cmc_chip_STAGE_FILES_2_3_floorplan_tapcell := flow/cmc_chip/rows.tcl
 cmc_chip_STAGE_FILES_2_4_floorplan_pdn    := flow/cmc_chip/grid.tcl
 cmc_chip_STAGE_FILES_3_1_place_gp_skip_io := flow/cmc_chip/stitch.tcl flow/scripts/scan_stitch.tcl
-cmc_chip_STAGE_FILES_4_1_cts              := flow/cmc_chip/tree_repair.tcl flow/cmc_chip/flow_constraints.tcl \
+cmc_chip_STAGE_FILES_4_1_cts              := flow/cmc_chip/tree_repair.tcl flow/cmc_chip/leaf_sides.tcl \
+                                             flow/cmc_chip/flow_constraints.tcl \
                                              flow/cmc_chip/shift_hold.tcl \
                                              $(cmc_band_VIEWS)/cmc_band_slow.lib $(cmc_band_VIEWS)/cmc_band_fast.lib
 cmc_chip_STAGE_FILES_5_1_grt              := flow/cmc_chip/route_setup.tcl flow/cmc_chip/route_hold.tcl \

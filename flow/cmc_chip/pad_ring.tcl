@@ -212,3 +212,28 @@ foreach inst [dict values $::pads] {
 place_io_terminals $pad_pins
 
 remove_io_rows
+
+# ============================================================================
+# Routing obstructions over the ring
+# ============================================================================
+
+# The pad cells' own views block Metal1 to TopMetal1, but fillers, corners
+# and the gaps between cells are covered here as well, on every side, so that
+# no signal wire or repair cell enters the ring. The 2 um next to the core
+# stays open for the pads' core-side pins. The supply connections from the
+# core ring run on TopMetal1 and TopMetal2, which stay open.
+set ring_depth [expr {$::corner_end - 2.0}]
+set ring_boxes [list \
+    [list 0.0 0.0 $chip::die_width $ring_depth] \
+    [list 0.0 [expr {$chip::die_height - $ring_depth}] $chip::die_width $chip::die_height] \
+    [list 0.0 0.0 $ring_depth $chip::die_height] \
+    [list [expr {$chip::die_width - $ring_depth}] 0.0 $chip::die_width $chip::die_height]]
+set ring_block [ord::get_db_block]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach box $ring_boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbObstruction_create $ring_block $layer \
+            [chip::to_dbu $x1] [chip::to_dbu $y1] [chip::to_dbu $x2] [chip::to_dbu $y2]
+    }
+}

@@ -8,6 +8,15 @@ set ::env(HOLD_SLACK_MARGIN)  $::env(TREE_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------
+# Leaves that cross an SRAM
+# ----------------------------------------------------------------------------
+
+if {[catch {source [file join [file dirname [info script]] leaf_sides.tcl]} leaf_error]} {
+    puts $::errorInfo
+    error $leaf_error
+}
+
+# ----------------------------------------------------------------------------
 # Flow constraints
 # ----------------------------------------------------------------------------
 
