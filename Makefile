@@ -270,6 +270,7 @@ $(1)-handoff: $(1)-route
 	  esac; \
 	  lef=; [ $$$$corner = slow ] && lef=$(BUILD)/$(1)/handoff/$(1).lef; \
 	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SDC=$$($(1)_SDC) \
+	  VIEW_SPEF=$(BUILD)/$(1)/handoff/$(1).spef \
 	  VIEW_NAME=$(1)_$$$$corner VIEW_LIB=$(BUILD)/$(1)/handoff/$(1)_$$$$corner.lib VIEW_LEF=$$$$lef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $$(call PNR_RUN,flow/scripts/write_routed_views.tcl,$(BUILD)/$(1)/handoff_$$$$corner.log) || exit 1; \
@@ -319,6 +320,7 @@ endef
 CI_TARGETS := check-tools unit-tests
 
 include $(wildcard flow/*/level.mk)
+include flow/handoff.mk
 
 # Each level adds its CI targets to CI_TARGETS; every step runs, and the
 # summary counts them

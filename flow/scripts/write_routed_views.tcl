@@ -13,8 +13,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted after the constraints, so that their loads are timed with the wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The routed level's own parasitics, read after the constraints so that their
+# loads are timed with the wires. An extraction in this session would not
+# reach the timer, and the views would then carry no wire delay.
+read_spef $::env(VIEW_SPEF)
 
 if {$::env(VIEW_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
