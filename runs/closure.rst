@@ -64,3 +64,53 @@ Metal1 is gone with the ring corrected; which wires LVS had joined to
 them was not traced further. The floorplan now also places routing obstructions on Metal1 to
 Metal5 over the whole ring on every side, outside the pads' 2 um pin
 strip, so that no wire or repair cell can enter it by any later change.
+
+2 Chip clock tree and the routed repair (runs 24, 27 and 28)
+============================================================
+
+Run 22's two timing misses came from one leaf of the spine's tree. Its
+buffer stood north of the SRAM row (2,371.68, 2,131.92) and four of its
+eight registers south of it, among them ``cmc_record_valid``, so the leaf
+wire ran round the east end of ``u_history_b`` through the 60 um gap, about
+800 um. Sign-off read::
+
+    slew/func/typ_1p20V_25C  fail  365.24 ps (at most 150), u_clock_removal.history_b_wdata[32]$_DFF_PP0_/CLK; 10 of 3143 pins over
+    hold/func/fast_1p32V_m40C       -0.010 ns, u_clock_removal.s6_counts to u_clock_removal.cmc_record_valid
+
+Earlier attempts (runs 15 to 20) bounded or split the clusters and moved
+SRAM and band clock pins with them, which broke skew. The tree is now
+built as before and then mended: ``flow/cmc_chip/leaf_sides.tcl`` finds
+every leaf whose registers lie across a macro from its buffer (both
+within the macro's x span, on opposite sides), and moves those registers
+to a new leaf buffer of the same cell at their centre. The new buffer is
+fed from the nearest tree net of the same level, polarity and root on
+their side, so their latency stays that of their neighbours. Macro clock
+pins stay where the tree put them. On run 22's netlist 14 leaves held 35
+such registers (run 24, judged at global route); on the current netlist
+12 leaves held 23 (run 27), and a probe of the built tree then found none.
+
+Run 27 met the clock slew and the hold path but sign-off found one output
+over its load at the slow corner (``max_cap6735/X`` 320.3 fF against 300
+fF). The repair on the routed wires had added that buffer north of the
+SRAM row for a net to the south, and the router then took its wire round
+the row. The repair now runs a second round on the wires of the first
+(run 28), which buffered 4 nets more and added 30 hold buffers. Sign-off's
+slack, clocks and electrical checks (``--only``) compare as follows.
+
+==============================  ===============  ================  ================
+Item                            Run 22           Run 27            Run 28
+==============================  ===============  ================  ================
+Setup, func, slow               +0.263 ns        +0.012 ns         +0.098 ns
+Hold, worst corner              -0.010 ns        +0.124 ns         +0.134 ns
+Clock-pin slew, typical         365 ps, 10 over  pass              59 ps, 0 over
+Capacitance, slow               pass             1 pin over        pass
+==============================  ===============  ================  ================
+
+The setup figure fell from run 22 because the band's timing views now
+carry the band's routed wires (section 3), and the worst path is now
+inside ``u_chip_regs`` (``access_addr[3]`` to ``read_data[8]``). The
+project's own checks on run 27 read a chip-wide ``core_clk`` skew of
+0.607 ns (limit 0.7 ns) in both modes at the slow corner, 0.285 ns at the
+fast one, insertion 4.84 ns (5.08 to 5.33 ns to the lockup latches), the
+sample clocks' skew 0.186 ns, and flat timing with worst setup +0.003 ns
+(slow func) and worst hold +0.019 ns (fast scan_shift).
