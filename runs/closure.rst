@@ -114,3 +114,67 @@ project's own checks on run 27 read a chip-wide ``core_clk`` skew of
 fast one, insertion 4.84 ns (5.08 to 5.33 ns to the lockup latches), the
 sample clocks' skew 0.186 ns, and flat timing with worst setup +0.003 ns
 (slow func) and worst hold +0.019 ns (fast scan_shift).
+
+3 Band views with their wires and the band's run (runs 25 and 26)
+================================================================
+
+The band's Liberty views were written in a session that extracted the
+routed wires, but that extraction never reached the timer, so the views
+carried no wire delay. Timed through them, the band's clock to output
+came out up to 0.957 ns early at the slow corner (``res_sd[0]``) and
+0.378 ns at the fast one, against the band's routed netlist with its SPEF.
+The chip's tree, repair and sign-off read the band by these views. Each
+corner's view is now written from the routed SPEF, in a session of its
+own and from constraints without the clock port's driving cell, and the
+view check (``make cmc_band-view-check``) compares 18 port paths both ways
+at the slow and the fast corner: the worst difference fell to 0.0098 ns
+(slow) and 0.0095 ns (fast), within its 0.025 ns tolerance. The check
+fails on the fast view read at the slow corner (1.94 ns).
+
+Run 25 rebuilt the band with the RTL changes of section 5 (39,742 cells
+after synthesis, 37,716 by sign-off's count of the 76,000 allowed). Run
+26 signed it off whole without recording. Every check passed but
+``record``, which compares a run with the last recorded figures::
+
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 17171, recorded as 17159 (within 0.02)
+            fail setup_slack_ns: 0.36292, recorded as 0.52321 (within 0.15)
+            fail wire_length_um: 2.2994e+06, recorded as 2.3484e+06 (within 4.7e+04)
+
+The figures moved with the RTL change, as the record check is meant to
+show; a recorded run takes them up. Run 26 read setup +0.363 ns and hold
++0.030 ns, DRC and LVS clean, IR drop and power (13.7 mW) within limits,
+and mutants with the one survivor of section 6.
+
+4 Scan chains and the four-state run (run 28)
+=============================================
+
+Chain 9 of run 21 shifted 1,569 cycles for 1,571 registers and a lockup
+latch, because its 33 falling-edge SPI registers stood after rising-edge
+ones in three places. The stitch now puts a chain's falling-edge
+registers first, places lockup latches only between branches on the same
+edge, and stops on a rising-to-falling step. With the falling-edge
+registers at the head, a bit driven after the rising edge would reach
+them half a cycle later and the chain would still shift one cycle short,
+so the tester now drives ``scan_in`` and ``scan_en`` 8 to 12 ns after the
+falling edge (specification section 11.2). The trace and the shift bench
+fail when a chain's shift count differs from its register count, and a
+band netlist with one register moved to the falling edge fails both.
+On run 28's routed netlists every chain shifts exactly its length::
+
+    chip trace: chain 8: 1571 flip-flops (0 on the falling edge), 0 lockup latches, 1571 shift cycles, not inverted
+    chip trace: chain 9: 1571 flip-flops (33 on the falling edge), 1 lockup latches, 1571 shift cycles, not inverted
+    chain 9  1571 registers  traced 1571 cycles  follows after 1571  0 unknown  0 mismatches  PASS
+    scan shift: 10 chains PASS, 3915 cycles shifted
+
+The band chains hold 3,715 registers each after the RTL change.
+
+The four-state run on run 21's routed netlists had failed on
+``scan_out[8]``, the last register of its chain being
+``u_crossband_check.lane[3][10]``, which loaded the history SRAM's output
+every cycle and so held an unwritten word while its lane was not valid.
+The lane registers and the median's read word (``median_select``, which
+had the same load) now take only their slot's valid lanes when the read
+data arrives (RTL change, section 5). On run 28's routed netlists::
+
+    four-state: 38535 cycles from cycle 31, no unknown control output PASS
