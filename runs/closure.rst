@@ -178,3 +178,30 @@ had the same load) now take only their slot's valid lanes when the read
 data arrives (RTL change, section 5). On run 28's routed netlists::
 
     four-state: 38535 cycles from cycle 31, no unknown control output PASS
+
+5 RTL changes after the freeze
+==============================
+
+Two reasons from this closure changed the RTL frozen at commit 5007722,
+both in commit 7768280, and both levels were carried through the flow
+again (runs 25 and 27).
+
+- The failing four-state check (section 4): the cross-band check's lane
+  registers and the median's read word load only their slot's valid
+  lanes, when the read data arrives (``rtl/crossband_check.v``,
+  ``rtl/median_select.v``).
+- A probe of a loop-engine update against a channel start: an update of
+  a restarted, loop-closed channel could change a word register while
+  the sample side took its start words, and the channel then started
+  from a torn word in 10 of 43 trials. ``band_regs`` now drops the loop
+  engine's updates of a channel from the cycle its enable bit reads 1
+  until the first epoch strobe after the core side has seen the channel
+  running, because until then they are formed from the correlators of
+  its earlier run (``rtl/band_regs.v``, ``rtl/band_ctrl.v``,
+  ``rtl/cmc_band.v``). The outcome of an update one cycle before, in and
+  one cycle after the start is stated in the interface document, section
+  3, and the probe failed on the old RTL (137 errors) and passed on the
+  new.
+
+The chip bench passed 17 of 17 runs and the band bench 11 of 11 after
+the changes (``--only lock,design,bench``).
