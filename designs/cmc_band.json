@@ -53,7 +53,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=restart",
-      "+test=config"
+      "+test=config",
+      "+test=loop_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -461,6 +461,7 @@ package band_model_pkg;
         bit        late_lead     [MAX_CHANNELS];
         bit        word_written  [MAX_CHANNELS];
         bit        pending_at_enable [MAX_CHANNELS];
+        bit        update_dropped    [MAX_CHANNELS];
         int        offsets[$];
         bit        offsets_open;
 
@@ -540,6 +541,7 @@ package band_model_pkg;
                 late_lead[k]        = 0;
                 word_written[k]     = 0;
                 pending_at_enable[k] = 0;
+                update_dropped[k]   = 0;
             end
         endfunction
 
@@ -741,6 +743,13 @@ package band_model_pkg;
                     pending_age[channel] = 0;
                 end
             end
+        endfunction
+
+        // The channel was disabled ahead of the loop engine's update for the
+        // epoch now being read, so that update is dropped, as is any other
+        // before the strobe that follows a restart. Its words stay known.
+        function void drop_loop_update(int channel);
+            update_dropped[channel] = 1;
         endfunction
 
         // ----------------------------------------------------------------
@@ -1287,13 +1296,14 @@ package band_model_pkg;
                 // Loop words of a channel that is not tracked exactly are
                 // unknown, but each must still be the old integral plus a
                 // whole multiple of the gain sum
-                if (mode[k] != CH_EXACT && result.flags[0] && loop_close[k]) begin
+                if (mode[k] != CH_EXACT && result.flags[0] && loop_close[k] && !update_dropped[k]) begin
                     if (infer_carrier[k] || infer_code[k] || carrier_check[k]) loop_tracked[k] = 0;
                     words_known[k]   = 0;
                     carrier_check[k] = 0;
                     infer_carrier[k] = loop_tracked[k];
                     infer_code[k]    = loop_tracked[k];
                 end
+                update_dropped[k] = 0;
             end
 
             narrow_offsets();

@@ -1456,6 +1456,8 @@ module cmc_band_tb;
         end
     endtask
 
+`include "band_loop_start_run.svh"
+
     // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
@@ -1498,6 +1500,7 @@ module cmc_band_tb;
             "reset_min": run_reset_min();
             "restart":   run_restart();
             "config":    run_config();
+            "loop_start": run_loop_start();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (20) @(negedge core_clk);

@@ -632,15 +632,19 @@ endtask
 // see the same samples, so their closed loops must produce the same words.
 // Band 1 pairs an even and an odd channel, which take different solver
 // lanes. Band 2 uses a 27-stage G1 with output taps at stages 22 and up.
+// Band 3 runs every channel as a twin, so each channel's first loop update
+// after its start must land.
 task automatic check_twin_channels();
-    int        twins [2][3] = '{'{0, 1, 2}, '{0, 2, 4}};
+    int        twins [3][$] = '{'{0, 1, 2}, '{0, 2, 4}, '{}};
     int        band;
     bit [31:0] first [2];
     bit [31:0] data;
     bit        moved;
 
+    for (int k = 0; k < channels; k++)
+        twins[2].push_back(k);
     spi_write(REG_EPOCH_PERIOD, 2048);
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < 3; t++) begin
         band = t + 1;
         spi_write(band_address(band, PLL_GAIN), (2 << 16) | 60);
         spi_write(band_address(band, DLL_GAIN), (3 << 16) | 500);
@@ -650,16 +654,21 @@ task automatic check_twin_channels();
         spi_write(band_address(band, G1_LENGTH), 10000);
         spi_write(band_address(band, CODE_LENGTH), 10230);
         spi_write(band_address(band, LOOP_CLOSE), all_channels());
-        for (int i = 0; i < 3; i++)
+        foreach (twins[t][i])
             spi_write(channel_address(band, twins[t][i], CODE_WORD), 32'h4000_0000);
         spi_write(band_address(band, CHANNEL_ENABLE), all_channels());
     end
     repeat (3 * 2048) @(posedge core_clk);
 
-    for (int t = 0; t < 2; t++) begin
+    // Band 3's reads take longer than an epoch, so the strobes are stopped
+    // and the last loop updates left to land before any word is read
+    spi_write(REG_EPOCH_PERIOD, 24'hFF_FFFF);
+    repeat (1000) @(posedge core_clk);
+
+    for (int t = 0; t < 3; t++) begin
         band  = t + 1;
         moved = 0;
-        for (int i = 0; i < 3; i++) begin
+        foreach (twins[t][i]) begin
             for (int w = 0; w < 2; w++) begin
                 spi_read(channel_address(band, twins[t][i], w == 0 ? CARRIER_WORD : CODE_WORD), data);
                 if (i == 0)
