@@ -118,6 +118,9 @@ UNIT_WRAP_FILES := rtl/cmc_clock_gate.v rtl/cmc_history_ram.v rtl/phase_monitor.
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   model/band_model.sv tests/unit/phase_monitor_wrap_tb.sv
 
+# The dump writer's headers past 2^25 samples
+UNIT_COUNT_FILES := rtl/dump_writer.v tests/unit/dump_writer_count_tb.sv
+
 .PHONY: unit-tests
 unit-tests:
 	@mkdir -p $(BUILD)/unit
@@ -128,6 +131,13 @@ unit-tests:
 	  +bad_reference > $(BUILD)/unit/wrap_bad.log 2>&1; then \
 	  echo "unit bench passed a spoiled reference"; exit 1; fi
 	@echo "unit bench fails on a spoiled reference, as it must"
+	$(SIM_EXE) sim -Irtl $(UNIT_COUNT_FILES) --top dump_writer_count_tb --seed 1 \
+	  > $(BUILD)/unit/count.log 2>&1 || { tail -20 $(BUILD)/unit/count.log; exit 1; }
+	@tail -1 $(BUILD)/unit/count.log
+	@if $(SIM_EXE) sim -Irtl $(UNIT_COUNT_FILES) --top dump_writer_count_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/count_bad.log 2>&1; then \
+	  echo "dump writer unit bench passed a spoiled reference"; exit 1; fi
+	@echo "dump writer unit bench fails on a spoiled reference, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
