@@ -6,21 +6,23 @@
 # land there close together can keep a spacing marker of its own through
 # every round. Each net that the router leaves with a marker is routed again
 # on Metal2 to Metal5, where it goes round the SRAM through a gap.
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set marked {}
-if {[file exists $report]} {
-    set channel [open $report r]
-    foreach line [split [read $channel] \n] {
-        foreach source [regexp -all -inline {net:\S+} $line] {
-            lappend marked [string map {\\[ [ \\] ]} [string range $source 4 end]]
+proc repair_markers {report} {
+    set marked {}
+    if {[file exists $report]} {
+        set channel [open $report r]
+        foreach line [split [read $channel] \n] {
+            foreach source [regexp -all -inline {net:\S+} $line] {
+                lappend marked [string map {\\[ [ \\] ]} [string range $source 4 end]]
+            }
         }
+        close $channel
     }
-    close $channel
-}
-set marked [lsort -unique $marked]
-puts "route_repair: [llength $marked] nets with markers"
+    set marked [lsort -unique $marked]
+    puts "route_repair: [llength $marked] nets with markers in [file tail $report]"
+    if {![llength $marked]} {
+        return
+    }
 
-if {[llength $marked]} {
     set repair_block [ord::get_db_block]
     set repair_nets {}
     foreach name $marked {
@@ -40,8 +42,13 @@ if {[llength $marked]} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
 
+repair_markers $::env(REPORTS_DIR)/5_route_drc.rpt
+
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. scripts route_eco.tcl]
+
+# The repair's own routing can leave such markers too
+repair_markers $::env(REPORTS_DIR)/5_route_eco_drc.rpt
