@@ -202,12 +202,6 @@ modes  = ["func"]
 from   = ["scan_in"]
 reason = "scan_en is 0 in func, so the scan inputs reach no register"
 
-[[crossing]]
-scheme = "static"
-modes  = ["func"]
-from   = ["u_spi_slave.mosi_shift[43]"]
-to     = ["scan_out"]
-reason = "the scan outputs carry the chains' last registers, which the tester reads only in shift"
 
 # ----------------------------------------------------------------------------
 # Decks

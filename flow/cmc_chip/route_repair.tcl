@@ -50,5 +50,20 @@ repair_markers $::env(REPORTS_DIR)/5_route_drc.rpt
 
 source [file join [file dirname [info script]] .. scripts route_eco.tcl]
 
-# The repair's own routing can leave such markers too
+# ----------------------------------------------------------------------------
+# Antennas and markers after the repair
+# ----------------------------------------------------------------------------
+
+# The nets that the repair routed again, hold buffers among them, have not
+# been through the flow's antenna rounds. The margin keeps them clear of the
+# rule as sign-off measures it.
+for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# The repair's own routing can leave markers too
 repair_markers $::env(REPORTS_DIR)/5_route_eco_drc.rpt

@@ -169,6 +169,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # that may end it moves to the end
     for {set tail [expr {[llength $members] - 2}]} {$tail >= 0} {incr tail -2} {
         set barred [scan_falling [lindex $members $tail]]
+
+        # The tester strobes the scan outputs on core_clk, so the last register
+        # is one that takes its clock from no test clock multiplexer, which
+        # would make the scan output a crossing in func
+        set end_root [$stitch_block findInst [lindex $members [expr {$tail + 1}]]]
+        if {$end_root ne "NULL" && [string match sg13g2_mux2* [[$end_root getMaster] getName]]} {
+            set barred 1
+        }
         foreach pattern $no_end_patterns {
             if {[string match $pattern [[lindex $members $tail] getName]]} {
                 set barred 1
