@@ -205,3 +205,67 @@ again (runs 25 and 27).
 
 The chip bench passed 17 of 17 runs and the band bench 11 of 11 after
 the changes (``--only lock,design,bench``).
+
+6 Mutant survivors
+==================
+
+The band's survivor is bit 25 of the dump writer's sample count
+(``rtl/dump_writer.v``). A bench run reaches it only after 2\ :sup:`25`
+samples. A run that clocks the samples at 12 ps with the channels off was
+written and checks ``LATCH_COUNT`` against its own count (it fails with
+bit 20 stuck), but it took 127 s for 37.7 million samples on the RTL and
+about 2.5 times that on a netlist, against the bench's 20 s a run, so it
+was not added. A unit testbench of the dump writer
+(``tests/unit/dump_writer_count_tb.sv``, in ``make unit-tests``) checks the
+headers at 1,000, 0x1FFFFFF and 0x20000C8 samples and fails on that
+mutation; it does not count for the sign-off, so the mutant stays a
+survivor. Bits 26 to 31 are reached by no test.
+
+The chip's survivors and the reason no test through the chip's ports can
+reach them are given in the following table. The restart hold of section
+5 brought a new survivor (``restart_hold`` never cleared in band 3), which
+the chip's twin-channel check now kills after it was extended to band 3.
+
+====  ========================================  ==================================================================
+No.   Mutation                                  Why no chip-port test reaches it
+====  ========================================  ==================================================================
+7     ``u_band2.cfg_addr_q`` never reset        it loads ``cfg_addr`` on every edge, in reset or not, and every
+                                                reader is reset alike or acts only with ``cfg_valid_q``, which is
+                                                reset and loaded on the same edges
+14    ``u_late_sync.sync_stage2`` never reset   stage 1 is reset, and one core edge inside any reset (at least
+                                                13) brings stage 2 to 0; its reader is held by the same reset
+19    ``u_history_b.en`` stuck at 1             in test mode the access is still off (``en & ~test_mode``); in
+                                                func it adds only reads in idle cycles, whose data no result takes
+97    ``~running_sync`` stuck at 0 (band 1)     needs a channel word written inside a start span of at most about
+                                                130 core cycles, while SPI accesses are at least about 260 core
+                                                cycles apart; the band bench's ``restart`` run kills it
+====  ========================================  ==================================================================
+
+7 Whole chip sign-off on run 28 (run 29)
+========================================
+
+Run 29 signed the chip off whole on run 28 (configuration at commit
+a9ad2a4, not recorded). Timing, clocks, electrical, LVS, gatesim (18 of
+18), bench, coverage, mutants, power (72.8 mW), IR and equivalence passed.
+It failed as follows, and the fixes went into commit 7f27fb1 and d33371c::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 11 nets break an antenna rule: _04421_ on Metal3 at _17141_/B (ratio 218.49, at most 200.00), net1046 on Metal3 at hold6077/A (ratio 216.48, ...
+    FAIL  crossings    9 of 11 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_spi_slave.edge_count[1] (spi_sck) to scan_out[9] (core_clk)
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/TopMetal1: 3 ... _00211_ at 2444.480 2062.405 um, _13422_ at 2439.920 2068.705 um, net4483 at 2444.480 2006.115 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/TM1.b: 6 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (2444.48, 2062.40) ...
+    FAIL  levels       0 of 1 items passed (the band's run 26 had failed its record check)
+
+- Antenna: the nets that the repair on the routed wires routed again had
+  not been through the flow's antenna rounds. Up to three rounds of
+  antenna repair with a margin of 10% now follow the repair.
+- Crossings: with the falling-edge registers first, chain 9 ended on an
+  SPI register, so ``scan_out[9]`` followed ``spi_sck`` in func. A chain
+  no longer ends on a register clocked through a test clock multiplexer.
+- Routing and DRC: the TopMetal1 markers over the history SRAM were left
+  by the repair's own routing, after the marker repair had run. The
+  marker repair now also runs on the repair's report. The six TM1.b
+  markers of the DRC deck are the same three places.
