@@ -271,9 +271,108 @@ run 6, and the sign-off's standard-cell area after it.
      - 3,132 markers
      - 371,910 um2
      - routing.rst
+   * - 23
+     - 27eff26
+     - chip, run 21 sealed right
+     - DRC and LVS only
+     - .
+     - .
+     - .
+     - 0
+     - 0 (LVS clean)
+     - .
+     - closure.rst
+   * - 24
+     - c8b6833
+     - chip, leaves kept off the SRAM row
+     - global route
+     - (0.88 at the tree)
+     - 0
+     - (0.09 at the tree)
+     - .
+     - .
+     - .
+     - closure.rst
+   * - 25
+     - 7768280
+     - band, RTL changes
+     - GDS
+     - .
+     - .
+     - .
+     - 0
+     - 0
+     - 851,800 um2
+     - .
+   * - 26
+     - 7768280
+     - band, run 25 signed off whole
+     - sign-off FAIL (record only)
+     - func +0.363
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 851,800 um2
+     - closure.rst
+   * - 27
+     - 872c057
+     - chip, new RTL and band views
+     - GDS, --only slack
+     - func +0.012
+     - 0
+     - +0.124
+     - 10
+     - 1 cap pin
+     - 368,130 um2
+     - .
+   * - 28
+     - a9ad2a4
+     - chip, repair in two rounds
+     - GDS, --only slack
+     - func +0.098
+     - 0
+     - +0.134
+     - 10
+     - 0
+     - 368,130 um2
+     - .
+   * - 29
+     - a9ad2a4
+     - chip, run 28 signed off whole
+     - sign-off FAIL
+     - func +0.098
+     - 0
+     - +0.134
+     - 10
+     - 6 TM1.b
+     - 368,130 um2
+     - closure.rst
+   * - 30
+     - 7f27fb1
+     - band and chip, chain ends, antennas
+     - GDS, --only
+     - func +0.052
+     - 0
+     - +0.127
+     - 10
+     - .
+     - .
+     - closure.rst
+   * - 31
+     - 7f27fb1
+     - band, run 30 signed off whole, recorded
+     - SIGNOFF PASS
+     - func +0.363
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 851,805 um2
+     - closure.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
 5 and 6 are shown in cmc_band_placed.png and cmc_chip_placed.png, the
-routed layouts of runs 7 and 21 in cmc_band_routed.png and
-cmc_chip_routed.png.
+routed layouts of runs 30 (band, signed off in run 31) and 30 (chip) in
+cmc_band_routed.png and cmc_chip_routed.png.
