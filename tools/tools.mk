@@ -335,7 +335,7 @@ cmc_chip-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
 SPOIL_PIN    = g_channel[0].u_channel.code_acc[0]$$_DFF_PP0_/CLK
 SPOIL_FACTOR = 25000
 
-$(TIMING_DIR)/cmc_band_bad.spef: $(FLAT_BAND_VIEWS)/cmc_band.spef scripts/spoil_spef.tcl tools/timing_checks.mk
+$(TIMING_DIR)/cmc_band_bad.spef: $(FLAT_BAND_VIEWS)/cmc_band.spef scripts/spoil_spef.tcl tools/tools.mk
 	@mkdir -p $(TIMING_DIR)
 	tclsh scripts/spoil_spef.tcl $< $@ '$(SPOIL_PIN)' $(SPOIL_FACTOR)
 
