@@ -370,6 +370,39 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 851,805 um2
      - closure.rst
+   * - 32
+     - 7f27fb1
+     - chip, run 30 whole, started before run 31 ended
+     - stopped (LVS found no band report yet)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - closure.rst
+   * - 33
+     - 7f27fb1
+     - chip, run 30 whole, again
+     - stopped (band views rewritten under it)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - closure.rst
+   * - 34
+     - 7f27fb1
+     - chip, run 30 signed off whole, recorded
+     - SIGNOFF PASS
+     - func +0.052
+     - 0
+     - +0.127
+     - 10
+     - 0
+     - 371,117 um2
+     - closure.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs

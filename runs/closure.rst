@@ -269,3 +269,51 @@ It failed as follows, and the fixes went into commit 7f27fb1 and d33371c::
   by the repair's own routing, after the marker repair had run. The
   marker repair now also runs on the repair's report. The six TM1.b
   markers of the DRC deck are the same three places.
+
+8 Both levels signed off (runs 30, 31 and 34)
+=============================================
+
+Run 30 rebuilt the band and the chip with every change above (commit
+7f27fb1): chains ending on ``core_clk`` registers, antenna rounds and the
+marker repair after the routed repair. Sign-off's crossings, antenna,
+routing, structure, slack, clocks and electrical checks passed on it
+(``--only``). Run 31 signed the band off whole and recorded its figures,
+and run 34 the chip, with run 31 as its level check. Two chip runs
+between them (32 and 33) were stopped: run 32 had reached LVS before run
+31 had written its report, and under run 33 a project check rebuilt the
+band's hand-off folder, whose views the chip's run reads. The hand-off
+files came back byte for byte (the band's GDS and DEF digests equal those
+that run 31 judged) before run 34 started.
+
+::
+
+    SIGNOFF PASS cmc_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cmc_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst slack of each level, mode and corner is given in the following
+table, in ns.
+
+==========  ==========  ===========  ==========  ===========  ==========
+Level       Mode        Setup slow   Setup fast  Hold slow    Hold fast
+==========  ==========  ===========  ==========  ===========  ==========
+cmc_band    func        +0.363       +1.410      +0.171       +0.030
+cmc_band    scan_shift  +0.831       +1.750      +0.143       +0.093
+cmc_chip    func        +0.052       +3.114      +0.364       +0.127
+cmc_chip    scan_shift  +1.606       +7.015      +0.383       +0.127
+==========  ==========  ===========  ==========  ===========  ==========
+
+The chip's DRC found 0 markers with the kit's extra rules off and its LVS
+compared 101,919 instances clean. Clock-pin slew is 60 ps at both levels.
+The project's checks on run 30 passed: flat timing (worst setup +0.003 ns
+at slow func, inside a band as the chip's tree delivers its clock; worst
+hold +0.019 ns at fast scan_shift), ``core_clk`` skew 0.419 ns in both
+modes at slow and 0.221 ns at fast, the sample clocks' 0.186 and 0.101
+ns, insertion 4.60 ns (5.22 ns to the lockup latches in shift), hold
+buffers 0.41% of the band's cell area and 4.50% of the chip's, the scan
+shift simulation (every chain shifting exactly its length), the
+four-state run, the band view check, and each check's bad input. The
+slow-corner setup that fast-corner hold repair takes was not isolated in
+a run of its own. The hand-off folders, the check-routed floorplan
+checks and the band's routed equivalence were not rerun on run 30; they
+are steps of ``make signoff``, whose one clean run from an empty build
+folder is still to be made.

@@ -13,17 +13,17 @@ cmc_band,setup_slack_ns,0.362922
 cmc_band,synth_cells,39742
 cmc_band,timed_endpoints,45056
 cmc_band,wire_length_um,2.29936e+06
-cmc_chip,cell_area_um2,371912
-cmc_chip,core_area_um2,1.04114e+07
-cmc_chip,die_area_um2,1.56278e+07
-cmc_chip,excepted_endpoints,13106
+cmc_chip,cell_area_um2,371117
+cmc_chip,core_area_um2,1.04082e+07
+cmc_chip,die_area_um2,1.56238e+07
+cmc_chip,excepted_endpoints,13108
 cmc_chip,exceptions,17
-cmc_chip,hold_slack_ns,-0.010127
+cmc_chip,hold_slack_ns,0.127083
 cmc_chip,max_delays_ns,22.519
 cmc_chip,multicycles,3
 cmc_chip,period_ns,7.519
-cmc_chip,power_mw,72.5284
-cmc_chip,setup_slack_ns,0.263077
-cmc_chip,synth_cells,15563
-cmc_chip,timed_endpoints,19687
-cmc_chip,wire_length_um,1.93084e+06
+cmc_chip,power_mw,72.0272
+cmc_chip,setup_slack_ns,0.052188
+cmc_chip,synth_cells,15910
+cmc_chip,timed_endpoints,19689
+cmc_chip,wire_length_um,1.82743e+06
