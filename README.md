@@ -94,6 +94,7 @@ listed in the following table.
 | Four chip mutants survive: two registers whose missing reset no port can show, an idle history read, and the enable hold that only the band bench reaches | listed with reasons in runs/closure.rst, section 6 |
 | The restart hold's clearing on ``channel_running`` cannot be told apart at the band's ports from clearing at any strobe | the band bench's ``loop_start`` run reaches every case of the interface's table |
 | The four-state RTL run cannot see the scan outputs, which are tied off before stitching | the routed-netlist run is the one that counts, and it passes |
+| Flat timing across the hierarchy leaves +0.003 ns of setup at the slow corner on a band-internal path (``u_band3/u_loop`` solver), where the band alone reads +0.363 ns, because the chip's tree delivers the band's clock with its own skew | passes; no margin is left for the fill's coupling |
 | The chip's routed netlist is not proved equal to its RTL by the project's equivalence check (pad cells of the dropped scan outputs have no partner) | sign-off's own equivalence and RTL checks cover it |
 | The fill adds coupling that no SPEF holds; a bound of +35% on every wire capacitance turns slow setup negative | an extraction with the fill is not done; see the integration notes, section 12 |
 | The hold-buffer report's own timing sessions read the band's worst hold at -0.029 ns (slow func) and -0.133 ns (slow scan_shift) on nominal parasitics, where sign-off reads +0.171 and +0.143 ns | not explained; the report's slack column is for information, and sign-off's figure is the one that counts |
