@@ -3,7 +3,10 @@
 # ============================================================================
 
 BUILD   ?= build
-THREADS ?= 4
+
+# Thread count of every step. Layouts repeat exactly only at a fixed count:
+# the signed-off layouts were built at 8.
+THREADS ?= 8
 
 # Cores for the sign-off's own parallel checks (benches and mutants)
 SIGNOFF_JOBS ?= 12

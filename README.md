@@ -136,7 +136,9 @@ a corner), `cmc_chip-gds` (seal ring and fill), `<level>-check`,
 `cmc_chip-flat-timing`, `cmc_chip-skew`, `cmc_band-view-check` and
 `hold-report` (runs/hold_buffers.rst). `make handoff` gathers the hand-off
 views of both levels, with a manifest, into `build/handoff/`.
-`THREADS=N` sets the thread count of every step.
+`THREADS=N` sets the thread count of every step (default 8, the count the
+signed-off layouts were built at; layouts repeat exactly only at a fixed
+count).
 
 ## Layout of the repository
 
