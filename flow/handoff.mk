@@ -149,6 +149,7 @@ hold-report: $(foreach level,$(HOLD_LEVELS),$(BUILD)/$(level)/handoff/$(level).s
 	  $(call HOLD_REPORT_SESSIONS,$(level),fast,FAST)) \
 	python3 scripts/hold_report.py $$entries \
 	  $(foreach level,$(HOLD_LEVELS),--database $(level)=$($(level)_RESULTS)/6_final.odb \
-	    --report $(level)=$(BUILD)/signoff/$(level)/report.json) \
+	    --report $(level)=$(BUILD)/signoff/$(level)/report.json \
+	    --layout $(level)=$($(level)_HANDOFF_GDS)) \
 	  --output $(HOLD_REPORT) || status=1; \
 	exit $$status

@@ -34,6 +34,14 @@ def md5(path):
     return hasher.hexdigest()
 
 
+def sha256(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def read_log(path, corner, mode):
     found = {}
     try:
@@ -68,11 +76,14 @@ def main():
                         help="LEVEL:CORNER:MODE:LOG")
     parser.add_argument("--database", action="append", required=True, help="LEVEL=ODB")
     parser.add_argument("--report", action="append", required=True, help="LEVEL=report.json")
+    parser.add_argument("--layout", action="append", required=True,
+                        help="LEVEL=GDS whose digest the sign-off report recorded")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     databases = dict(entry.split("=", 1) for entry in arguments.database)
     reports = dict(entry.split("=", 1) for entry in arguments.report)
+    layouts = dict(entry.split("=", 1) for entry in arguments.layout)
     described = git("describe", "--always", "--dirty", "--abbrev=7")
     commit = git("rev-parse", "--short=7", "HEAD")
 
@@ -97,12 +108,20 @@ def main():
             sys.exit(f"hold report: no routed database {database}")
         stamp = datetime.datetime.fromtimestamp(os.path.getmtime(database)).strftime("%Y-%m-%d %H:%M")
         report = reports.get(level, "")
+        layout = layouts.get(level, "")
         if not os.path.isfile(report):
             verdict = "no report"
-        elif os.path.getmtime(report) < os.path.getmtime(database):
-            verdict = f"none of this database (last {json.load(open(report))['verdict']})"
         else:
-            verdict = f"{json.load(open(report))['verdict']} ({report})"
+            judged = json.load(open(report))
+            recorded = judged.get("inputs", {}).get(layout)
+            if not os.path.isfile(layout):
+                sys.exit(f"hold report: no layout {layout} to match against {report}")
+            if recorded is None:
+                verdict = f"unknown, the report does not name {layout}"
+            elif recorded != sha256(layout):
+                verdict = f"none of this layout (last {judged['verdict']})"
+            else:
+                verdict = f"{judged['verdict']} ({report})"
         sources.append([level, os.path.relpath(database), stamp, md5(database), verdict])
 
     title = "Hold buffers of the routed levels"
@@ -126,7 +145,7 @@ def main():
         "===========",
         "",
         "The figures are read from the following routed databases, with the verdict of the "
-        "sign-off run made on each database since it was written.",
+        "sign-off run whose recorded GDS digest equals the GDS of that database.",
         "",
     ]
     lines += table([["Level", "Database", "Written", "MD5", "Sign-off"]] + sources)
