@@ -359,3 +359,168 @@ cmc_chip-skew-bad: $(FLAT_INPUTS) scripts/clock_skew.tcl $(TIMING_DIR)/cmc_band_
 	  || { echo "insertion check missed the spoiled sample clock"; exit 1; }; \
 	grep "^clock: slow func adc.* skew .*FAIL" $$log \
 	  || { echo "skew check missed the spoiled sample clock"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Flat timing with the metal fill
+# ----------------------------------------------------------------------------
+
+# The chip's fill is drawn into the sealed GDS after routing, so neither
+# level's SPEF holds it. Its squares are loaded into copies of the routed
+# databases as ground wires and extracted again: the chip with all fill in
+# the die, each band with the fill over its copy in its own coordinates.
+FILL_DIR          = $(TIMING_DIR)/fill
+FILL_GDS         ?= $(BUILD)/cmc_chip/gds/cmc_chip.gds
+FILL_CHIP_RESULTS = $(BUILD)/cmc_chip/orfs/results/ihp-sg13g2/cmc_chip/base
+FILL_BAND_RESULTS = $(BUILD)/cmc_band/orfs/results/ihp-sg13g2/cmc_band/base
+FILL_MARGIN_UM    = 5.0
+FILL_THREADS      = 4
+FILL_INPUTS       = $(FILL_GDS) $(FLAT_CHIP_VIEWS)/cmc_chip.def \
+                    $(FILL_CHIP_RESULTS)/6_final.odb $(FILL_CHIP_RESULTS)/6_final.sdc \
+                    $(FILL_BAND_RESULTS)/6_final.odb $(FILL_BAND_RESULTS)/6_final.sdc \
+                    $(FLAT_BAND_VIEWS)/cmc_band_slow.lib $(FLAT_BAND_VIEWS)/cmc_band_fast.lib
+
+# The extraction reads the cells' Liberty, so each level gets the files of its
+# flow's final report, the platform's copies of the cell libraries included.
+# Only then does the plain extraction equal the hand-off SPEF.
+FILL_CHIP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLAT_BAND_VIEWS)/cmc_band_slow.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+FILL_CHIP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLAT_BAND_VIEWS)/cmc_band_fast.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+FILL_BAND_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+FILL_BAND_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# $(1) level (chip or a band instance), $(2) database, $(3) SDC, $(4) slow and
+# $(5) fast libraries, $(6) hand-off SPEF, $(7) 1 where connection faults are
+# allowed: the plain extraction must equal the hand-off SPEF
+define FILL_EXTRACT
+FILL_SLOW_LIBS="$(4)" FILL_FAST_LIBS="$(5)" FILL_ODB=$(2) FILL_SDC=$(3) \
+FILL_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) FILL_NET=VSS \
+FILL_FAULTS_ALLOWED=$(7) FILL_BOXES=$(FILL_DIR)/boxes/$(1).fill \
+FILL_PLAIN_SPEF=$(FILL_DIR)/$(1)_plain.spef FILL_SPEF=$(FILL_DIR)/$(1).spef \
+$(PNR_EXE) -no_init -threads $(FILL_THREADS) -exit scripts/fill_spef.tcl > $(FILL_DIR)/$(1)_spef.log 2>&1 \
+  || { tail -30 $(FILL_DIR)/$(1)_spef.log; exit 1; }; \
+grep "^fill: [0-9]* rectangles" $(FILL_DIR)/$(1)_spef.log | sed 's/^fill: /fill: $(1) /'; \
+cmp -s $(FILL_DIR)/$(1)_plain.spef $(6) \
+  || { echo "fill: FAIL $(1) plain extraction differs from $(6)"; exit 1; }
+endef
+
+.PHONY: cmc_chip-fill-timing cmc_chip-fill-timing-bad
+
+# Flat setup and hold on the hand-off SPEFs (plain) and on the extractions
+# with fill, from one script; fails if the fill adds no capacitance
+cmc_chip-fill-timing: $(FILL_INPUTS) $(FLAT_INPUTS) scripts/fill_extract.py scripts/fill_spef.tcl \
+                      scripts/fill_timing.tcl scripts/spef_totals.py
+	@rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
+	@md5sum $(FILL_INPUTS) $(FLAT_INPUTS) > $(FILL_DIR)/inputs.md5
+	@klayout -b -r scripts/fill_extract.py -rd gds=$(FILL_GDS) -rd def=$(FLAT_CHIP_VIEWS)/cmc_chip.def \
+	  -rd output=$(FILL_DIR)/boxes -rd margin=$(FILL_MARGIN_UM) > $(FILL_DIR)/boxes.log 2>&1 \
+	  || { tail -20 $(FILL_DIR)/boxes.log; exit 1; }
+	@grep -E "GDS instance|rectangles" $(FILL_DIR)/boxes.log
+	@$(call FILL_EXTRACT,chip,$(FILL_CHIP_RESULTS)/6_final.odb,$(FILL_CHIP_RESULTS)/6_final.sdc,$(FILL_CHIP_SLOW_LIBS),$(FILL_CHIP_FAST_LIBS),$(FLAT_CHIP_VIEWS)/cmc_chip.spef,1)
+	@for box in $(FILL_DIR)/boxes/*.fill; do \
+	  band=$$(basename $$box .fill); [ $$band = chip ] && continue; \
+	  $(call FILL_EXTRACT,$$band,$(FILL_BAND_RESULTS)/6_final.odb,$(FILL_BAND_RESULTS)/6_final.sdc,$(FILL_BAND_SLOW_LIBS),$(FILL_BAND_FAST_LIBS),$(FLAT_BAND_VIEWS)/cmc_band.spef,0); \
+	done
+	@pairs="--pair chip $(FLAT_CHIP_VIEWS)/cmc_chip.spef $(FILL_DIR)/chip.spef"; \
+	for box in $(FILL_DIR)/boxes/u_band*.fill; do \
+	  band=$$(basename $$box .fill); pairs="$$pairs --pair $$band $(FLAT_BAND_VIEWS)/cmc_band.spef $(FILL_DIR)/$$band.spef"; \
+	done; echo "$$pairs" > $(FILL_DIR)/pairs.txt; \
+	python3 scripts/spef_totals.py $$pairs > $(FILL_DIR)/capacitance.log 2>&1; status=$$?; \
+	grep "^fill:" $(FILL_DIR)/capacitance.log || tail -20 $(FILL_DIR)/capacitance.log; exit $$status
+	@status=0; bands=; \
+	for box in $(FILL_DIR)/boxes/u_band*.fill; do \
+	  band=$$(basename $$box .fill); bands="$$bands FLAT_BAND_SPEF_$$band=$(FILL_DIR)/$$band.spef"; \
+	done; \
+	for label in plain fill; do for corner in slow fast; do for mode in $(cmc_chip_MODES); do \
+	  log=$(FILL_DIR)/$${label}_$${corner}_$$mode.log; \
+	  chip_spef=$(FLAT_CHIP_VIEWS)/cmc_chip.spef; band_spefs=; \
+	  [ $$label = fill ] && { chip_spef=$(FILL_DIR)/chip.spef; band_spefs="$$bands"; }; \
+	  ( $(call FLAT_ENV,$(FLAT_BAND_VIEWS)/cmc_band.spef) FLAT_CHIP_SPEF=$$chip_spef $$band_spefs \
+	    FILL_LABEL=$$label FILL_PATH_NETS=$(FILL_DIR)/$${label}_$${corner}_$$mode.nets \
+	    $(PNR_EXE) -no_init -threads $(FILL_THREADS) -exit scripts/fill_timing.tcl > $$log 2>&1 ) || status=1; \
+	  grep -E "^fill: .* (wns|worst) " $$log; \
+	  grep -q "^fill: PASS $$label $$corner $$mode$$" $$log || { echo "fill: $$label $$corner $$mode failed, see $$log"; status=1; }; \
+	done; done; done; \
+	cat $(FILL_DIR)/fill_*.nets > $(FILL_DIR)/paths.nets; \
+	python3 scripts/spef_totals.py $$(cat $(FILL_DIR)/pairs.txt) --paths $(FILL_DIR)/paths.nets --top 0 \
+	  > $(FILL_DIR)/paths.log 2>&1 || status=1; \
+	grep "worst path" $(FILL_DIR)/paths.log || { tail -5 $(FILL_DIR)/paths.log; status=1; }; \
+	md5sum --check --quiet $(FILL_DIR)/inputs.md5 || { echo "fill: inputs changed during the run"; status=1; }; \
+	exit $$status
+
+# The sealed GDS before fill must fail on its capacitance
+cmc_chip-fill-timing-bad: $(BUILD)/cmc_chip/gds/sealed.gds
+	@mkdir -p $(TIMING_DIR)
+	@if $(MAKE) --no-print-directory cmc_chip-fill-timing FILL_GDS=$< FILL_DIR=$(TIMING_DIR)/fill_bad \
+	  > $(TIMING_DIR)/fill_bad.log 2>&1; then \
+	  echo "fill timing passed a GDS without fill"; exit 1; fi
+	@grep "^fill: FAIL" $(TIMING_DIR)/fill_bad.log
+	@grep -q "^fill: FAIL the filled extraction holds no more capacitance" $(TIMING_DIR)/fill_bad.log \
+	  || { echo "fill timing failed on a GDS without fill for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------------
+
+FIGURES_LAYOUT = $(FLAT_CHIP_VIEWS)/cmc_chip.def $(FLAT_BAND_VIEWS)/cmc_band.lef
+
+# $(1) chip DEF, $(2) log: distance of each clock pad to the band pins it feeds
+define PIN_DISTANCE
+python3 scripts/pin_distance.py --def $(1) --lef $(FLAT_BAND_VIEWS)/cmc_band.lef > $(2) 2>&1
+endef
+
+.PHONY: cmc_chip-figures cmc_chip-figures-bad
+
+# Figures of the integration notes, from the routed chip timed flat and its DEF
+cmc_chip-figures: $(FLAT_INPUTS) $(FIGURES_LAYOUT) scripts/integration_figures.tcl scripts/pin_distance.py
+	$(call FLAT_CHECK,scripts/integration_figures.tcl,figures,figures)
+	@md5sum $(FIGURES_LAYOUT) > $(TIMING_DIR)/figures_layout.md5; \
+	log=$(TIMING_DIR)/figures_layout.log; status=0; \
+	$(call PIN_DISTANCE,$(FLAT_CHIP_VIEWS)/cmc_chip.def,$$log) || status=1; \
+	grep "^figures:" $$log || tail -5 $$log; \
+	grep -q "^figures: PASS layout$$" $$log || { echo "figures: layout failed, see $$log"; status=1; }; \
+	md5sum --check --quiet $(TIMING_DIR)/figures_layout.md5 || { echo "figures: layout inputs changed during the run"; status=1; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+
+# One spine SRAM renamed in a copy of the chip netlist, and one band renamed
+# in a copy of the DEF
+FIGURES_BAD_SRAM = s/u_history_a\.u_sram\([ :]\)/u_history_a.u_sram_spare\1/g
+FIGURES_BAD_BAND = s/^    - u_band3 cmc_band /    - u_band3_spare cmc_band /
+
+# The timing figures must fail on the renamed SRAM, and the distances on the
+# renamed band
+cmc_chip-figures-bad: $(FLAT_INPUTS) $(FIGURES_LAYOUT) scripts/integration_figures.tcl scripts/pin_distance.py
+	@mkdir -p $(TIMING_DIR)/figures_bad
+	@sed '$(FIGURES_BAD_SRAM)' $(FLAT_CHIP_VIEWS)/cmc_chip.v > $(TIMING_DIR)/figures_bad/cmc_chip.v
+	@sed '$(FIGURES_BAD_BAND)' $(FLAT_CHIP_VIEWS)/cmc_chip.def > $(TIMING_DIR)/figures_bad/cmc_chip.def
+	@for file in cmc_chip.v cmc_chip.def; do \
+	  if cmp -s $(FLAT_CHIP_VIEWS)/$$file $(TIMING_DIR)/figures_bad/$$file; then \
+	    echo "figures: the rename found nothing to change in $$file"; exit 1; fi; \
+	done
+	@corner=slow; mode=func; log=$(TIMING_DIR)/figures_bad.log; \
+	if $(call FLAT_ENV,$(FLAT_BAND_VIEWS)/cmc_band.spef) \
+	  FLAT_CHIP_NETLIST=$(TIMING_DIR)/figures_bad/cmc_chip.v \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/integration_figures.tcl > $$log 2>&1; then \
+	  echo "figures passed a chip with a renamed SRAM"; exit 1; fi; \
+	grep "^figures: FAIL" $$log; \
+	grep -q "^figures: FAIL slow func M7 no SRAM u_history_a.u_sram$$" $$log \
+	  || { echo "figures missed the renamed SRAM"; exit 1; }
+	@log=$(TIMING_DIR)/figures_bad_layout.log; \
+	if $(call PIN_DISTANCE,$(TIMING_DIR)/figures_bad/cmc_chip.def,$$log); then \
+	  echo "distances passed a DEF without u_band3"; exit 1; fi; \
+	cat $$log; \
+	grep -q "^figures: FAIL layout no instance u_band3 " $$log \
+	  || { echo "distances missed the renamed band"; exit 1; }
+	@echo "figures fail on a renamed SRAM and on a renamed band, as they must"
