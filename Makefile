@@ -337,7 +337,7 @@ SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
                  scan-shift scan-shift-bad four-state four-state-bad \
                  cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
                  cmc_band-hold-bad cmc_chip-hold-bad cmc_band-view-check cmc_band-view-check-bad \
-                 hold-report
+                 cmc_chip-figures cmc_chip-figures-bad hold-report
 
 .PHONY: signoff
 signoff:
