@@ -59,8 +59,15 @@ foreach key [array names sample_clock] {
 # ----------------------------------------------------------------------------
 
 read_spef $::env(FLAT_CHIP_SPEF)
+
+# A copy may bring its own parasitics in FLAT_BAND_SPEF_<instance>, such as
+# an extraction with the chip's fill over that copy
 foreach band $bands {
-    read_spef -path [get_full_name $band] $::env(FLAT_BAND_SPEF)
+    set band_spef $::env(FLAT_BAND_SPEF)
+    if {[info exists ::env(FLAT_BAND_SPEF_[get_full_name $band])]} {
+        set band_spef $::env(FLAT_BAND_SPEF_[get_full_name $band])
+    }
+    read_spef -path [get_full_name $band] $band_spef
 }
 
 # Drivers without wires are allowed only where nothing is loaded (unused SRAM
