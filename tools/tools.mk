@@ -374,7 +374,8 @@ FILL_CHIP_RESULTS = $(BUILD)/cmc_chip/orfs/results/ihp-sg13g2/cmc_chip/base
 FILL_BAND_RESULTS = $(BUILD)/cmc_band/orfs/results/ihp-sg13g2/cmc_band/base
 FILL_MARGIN_UM    = 5.0
 FILL_THREADS      = 4
-FILL_INPUTS       = $(FILL_GDS) $(FLAT_CHIP_VIEWS)/cmc_chip.def \
+FILL_INPUTS       = $(FILL_GDS) $(FLAT_CHIP_VIEWS)/cmc_chip.def $(FLAT_CHIP_VIEWS)/cmc_chip.gds \
+                    $(FLAT_BAND_VIEWS)/cmc_band.gds \
                     $(FILL_CHIP_RESULTS)/6_final.odb $(FILL_CHIP_RESULTS)/6_final.sdc \
                     $(FILL_BAND_RESULTS)/6_final.odb $(FILL_BAND_RESULTS)/6_final.sdc \
                     $(FLAT_BAND_VIEWS)/cmc_band_slow.lib $(FLAT_BAND_VIEWS)/cmc_band_fast.lib
@@ -397,17 +398,21 @@ FILL_BAND_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                       $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+# The chip's pad nets read as open to the extractor, so its final report
+# extracts with connection faults allowed, and so does this one
+FILL_CHIP_EXTRACT_OPTIONS = -allow_connection_faults
+
 # $(1) level (chip or a band instance), $(2) database, $(3) SDC, $(4) slow and
-# $(5) fast libraries, $(6) hand-off SPEF, $(7) 1 where connection faults are
-# allowed: the plain extraction must equal the hand-off SPEF
+# $(5) fast libraries, $(6) hand-off SPEF, $(7) extraction options: the plain
+# extraction must equal the hand-off SPEF
 define FILL_EXTRACT
 FILL_SLOW_LIBS="$(4)" FILL_FAST_LIBS="$(5)" FILL_ODB=$(2) FILL_SDC=$(3) \
 FILL_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) FILL_NET=VSS \
-FILL_FAULTS_ALLOWED=$(7) FILL_BOXES=$(FILL_DIR)/boxes/$(1).fill \
+FILL_EXTRACT_OPTIONS="$(7)" FILL_BOXES=$(FILL_DIR)/boxes/$(1).fill \
 FILL_PLAIN_SPEF=$(FILL_DIR)/$(1)_plain.spef FILL_SPEF=$(FILL_DIR)/$(1).spef \
 $(PNR_EXE) -no_init -threads $(FILL_THREADS) -exit scripts/fill_spef.tcl > $(FILL_DIR)/$(1)_spef.log 2>&1 \
   || { tail -30 $(FILL_DIR)/$(1)_spef.log; exit 1; }; \
-grep "^fill: [0-9]* rectangles" $(FILL_DIR)/$(1)_spef.log | sed 's/^fill: /fill: $(1) /'; \
+grep "^fill: [0-9]* rectangles" $(FILL_DIR)/$(1)_spef.log | sed "s/^fill: /fill: $(1) /"; \
 cmp -s $(FILL_DIR)/$(1)_plain.spef $(6) \
   || { echo "fill: FAIL $(1) plain extraction differs from $(6)"; exit 1; }
 endef
@@ -421,13 +426,14 @@ cmc_chip-fill-timing: $(FILL_INPUTS) $(FLAT_INPUTS) scripts/fill_extract.py scri
 	@rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
 	@md5sum $(FILL_INPUTS) $(FLAT_INPUTS) > $(FILL_DIR)/inputs.md5
 	@klayout -b -r scripts/fill_extract.py -rd gds=$(FILL_GDS) -rd def=$(FLAT_CHIP_VIEWS)/cmc_chip.def \
+	  -rd routed=$(FLAT_CHIP_VIEWS)/cmc_chip.gds -rd band_gds=$(FLAT_BAND_VIEWS)/cmc_band.gds \
 	  -rd output=$(FILL_DIR)/boxes -rd margin=$(FILL_MARGIN_UM) > $(FILL_DIR)/boxes.log 2>&1 \
 	  || { tail -20 $(FILL_DIR)/boxes.log; exit 1; }
-	@grep -E "GDS instance|rectangles" $(FILL_DIR)/boxes.log
-	@$(call FILL_EXTRACT,chip,$(FILL_CHIP_RESULTS)/6_final.odb,$(FILL_CHIP_RESULTS)/6_final.sdc,$(FILL_CHIP_SLOW_LIBS),$(FILL_CHIP_FAST_LIBS),$(FLAT_CHIP_VIEWS)/cmc_chip.spef,1)
+	@grep -E "equal to|GDS instance|rectangles" $(FILL_DIR)/boxes.log
+	@$(call FILL_EXTRACT,chip,$(FILL_CHIP_RESULTS)/6_final.odb,$(FILL_CHIP_RESULTS)/6_final.sdc,$(FILL_CHIP_SLOW_LIBS),$(FILL_CHIP_FAST_LIBS),$(FLAT_CHIP_VIEWS)/cmc_chip.spef,$(FILL_CHIP_EXTRACT_OPTIONS))
 	@for box in $(FILL_DIR)/boxes/*.fill; do \
 	  band=$$(basename $$box .fill); [ $$band = chip ] && continue; \
-	  $(call FILL_EXTRACT,$$band,$(FILL_BAND_RESULTS)/6_final.odb,$(FILL_BAND_RESULTS)/6_final.sdc,$(FILL_BAND_SLOW_LIBS),$(FILL_BAND_FAST_LIBS),$(FLAT_BAND_VIEWS)/cmc_band.spef,0); \
+	  $(call FILL_EXTRACT,$$band,$(FILL_BAND_RESULTS)/6_final.odb,$(FILL_BAND_RESULTS)/6_final.sdc,$(FILL_BAND_SLOW_LIBS),$(FILL_BAND_FAST_LIBS),$(FLAT_BAND_VIEWS)/cmc_band.spef,); \
 	done
 	@pairs="--pair chip $(FLAT_CHIP_VIEWS)/cmc_chip.spef $(FILL_DIR)/chip.spef"; \
 	for box in $(FILL_DIR)/boxes/u_band*.fill; do \
@@ -443,12 +449,16 @@ cmc_chip-fill-timing: $(FILL_INPUTS) $(FLAT_INPUTS) scripts/fill_extract.py scri
 	  log=$(FILL_DIR)/$${label}_$${corner}_$$mode.log; \
 	  chip_spef=$(FLAT_CHIP_VIEWS)/cmc_chip.spef; band_spefs=; \
 	  [ $$label = fill ] && { chip_spef=$(FILL_DIR)/chip.spef; band_spefs="$$bands"; }; \
-	  ( $(call FLAT_ENV,$(FLAT_BAND_VIEWS)/cmc_band.spef) FLAT_CHIP_SPEF=$$chip_spef $$band_spefs \
-	    FILL_LABEL=$$label FILL_PATH_NETS=$(FILL_DIR)/$${label}_$${corner}_$$mode.nets \
+	  ( $(call FLAT_ENV,$(FLAT_BAND_VIEWS)/cmc_band.spef) FLAT_CHIP_SPEF=$$chip_spef \
+	    env $$band_spefs FILL_LABEL=$$label FILL_PATH_NETS=$(FILL_DIR)/$${label}_$${corner}_$$mode.nets \
 	    $(PNR_EXE) -no_init -threads $(FILL_THREADS) -exit scripts/fill_timing.tcl > $$log 2>&1 ) || status=1; \
 	  grep -E "^fill: .* (wns|worst) " $$log; \
 	  grep -q "^fill: PASS $$label $$corner $$mode$$" $$log || { echo "fill: $$label $$corner $$mode failed, see $$log"; status=1; }; \
 	done; done; done; \
+	awk '$$1 == "fill:" && $$6 == "wns" { wns[$$3 " " $$4 " " $$5, $$2] = $$7; seen[$$3 " " $$4 " " $$5] = 1 } \
+	  END { for (key in seen) printf "fill: %-20s wns plain %+.3f fill %+.3f change %+.3f\n", key, \
+	    wns[key, "plain"], wns[key, "fill"], wns[key, "fill"] - wns[key, "plain"] }' \
+	  $(FILL_DIR)/plain_*.log $(FILL_DIR)/fill_*.log | sort -r; \
 	cat $(FILL_DIR)/fill_*.nets > $(FILL_DIR)/paths.nets; \
 	python3 scripts/spef_totals.py $$(cat $(FILL_DIR)/pairs.txt) --paths $(FILL_DIR)/paths.nets --top 0 \
 	  > $(FILL_DIR)/paths.log 2>&1 || status=1; \
@@ -457,7 +467,9 @@ cmc_chip-fill-timing: $(FILL_INPUTS) $(FLAT_INPUTS) scripts/fill_extract.py scri
 	exit $$status
 
 # The sealed GDS before fill must fail on its capacitance
-cmc_chip-fill-timing-bad: $(BUILD)/cmc_chip/gds/sealed.gds
+FILL_BAD_GDS ?= $(BUILD)/cmc_chip/gds/sealed.gds
+
+cmc_chip-fill-timing-bad: $(FILL_BAD_GDS)
 	@mkdir -p $(TIMING_DIR)
 	@if $(MAKE) --no-print-directory cmc_chip-fill-timing FILL_GDS=$< FILL_DIR=$(TIMING_DIR)/fill_bad \
 	  > $(TIMING_DIR)/fill_bad.log 2>&1; then \
