@@ -331,13 +331,16 @@ ci:
 	CI_STEPS="$(CI_TARGETS)" scripts/ci.sh
 
 # Every level from a clean checkout to GDS, each signed off whole in turn,
-# then the project's own checks, each with its failing bad input
+# then the project's own checks, each with its failing bad input. The flat
+# timing with the fill held at ground misses slow setup and fails here, as a
+# listed miss
 SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
                  cmc_band-check-routed cmc_band-check-bad cmc_chip-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \
                  cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
                  cmc_band-hold-bad cmc_chip-hold-bad cmc_band-view-check cmc_band-view-check-bad \
-                 cmc_chip-figures cmc_chip-figures-bad hold-report
+                 cmc_chip-figures cmc_chip-figures-bad cmc_chip-fill-timing cmc_chip-fill-timing-bad \
+                 hold-report
 
 .PHONY: signoff
 signoff:
