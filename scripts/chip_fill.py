@@ -212,12 +212,22 @@ def grid(square, pitch):
     return region
 
 
+# Tiles finish in any order on several threads, so their output is gathered
+# by tile and inserted in tile order, which keeps the GDS's bytes repeatable
 class FillSink(db.TileOutputReceiver):
     def __init__(self):
-        self.region = db.Region()
+        self.tiles = {}
 
     def put(self, ix, iy, tile, obj, dbu, clip):
-        self.region.insert(obj)
+        self.tiles.setdefault((iy, ix), []).append(obj.dup())
+
+    @property
+    def region(self):
+        region = db.Region()
+        for key in sorted(self.tiles):
+            for obj in self.tiles[key]:
+                region.insert(obj)
+        return region
 
 
 def tiling(pitch, cut):

@@ -80,19 +80,31 @@ KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 
 # The kit's seal ring takes its width along y, so the die's height is given
 # as its width. The seal ring goes into the top cell of the merged GDS, and the
 # project's fill after it, since the kit's fill script did not end in 15
-# minutes on this die
+# minutes on this die.
+#
+# The sealed and filled GDS is made again only when the routed layout or the
+# scripts change in content, so that later steps keep the bytes that
+# sign-off judged
+CHIP_GDS_INPUTS = $(cmc_chip_RESULTS)/6_final.odb $(cmc_chip_RESULTS)/6_final.def \
+                  $(KIT_KLAYOUT)/tech/scripts/sealring.py scripts/chip_fill.py scripts/gds_dates.py
+
 .PHONY: cmc_chip-gds
 cmc_chip-gds: cmc_chip-route
 	@$(call LAYOUT_FINISH,cmc_chip)
 	@mkdir -p $(BUILD)/cmc_chip/gds
-	@set -- $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
+	@{ md5sum $(CHIP_GDS_INPUTS); echo "threads $(THREADS)"; } > $(BUILD)/cmc_chip/gds/inputs.new
+	@if [ -f $(BUILD)/cmc_chip/gds/cmc_chip.gds ] && \
+	    cmp -s $(BUILD)/cmc_chip/gds/inputs.new $(BUILD)/cmc_chip/gds/inputs.md5; then \
+	  rm $(BUILD)/cmc_chip/gds/inputs.new; echo "gds: sealed and filled GDS up to date"; exit 0; fi; \
+	set -- $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
 	  $(cmc_chip_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT_RUN) $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd input=$(cmc_chip_RESULTS)/6_final.gds -rd output=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
 	  -rd width=$$2 -rd height=$$1 > $(BUILD)/cmc_chip/gds/sealring.log 2>&1 \
-	  || { tail -20 $(BUILD)/cmc_chip/gds/sealring.log; exit 1; }
-	@klayout -b -r scripts/chip_fill.py -rd input=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
+	  || { tail -20 $(BUILD)/cmc_chip/gds/sealring.log; exit 1; }; \
+	klayout -b -r scripts/chip_fill.py -rd input=$(BUILD_REAL)/cmc_chip/gds/sealed.gds \
 	  -rd output=$(BUILD_REAL)/cmc_chip/gds/filled.gds -rd threads=$(THREADS) \
-	  > $(BUILD)/cmc_chip/gds/fill.log 2>&1 || { tail -20 $(BUILD)/cmc_chip/gds/fill.log; exit 1; }
-	@python3 scripts/gds_dates.py $(BUILD_REAL)/cmc_chip/gds/filled.gds $(BUILD_REAL)/cmc_chip/gds/cmc_chip.gds
+	  > $(BUILD)/cmc_chip/gds/fill.log 2>&1 || { tail -20 $(BUILD)/cmc_chip/gds/fill.log; exit 1; }; \
+	python3 scripts/gds_dates.py $(BUILD_REAL)/cmc_chip/gds/filled.gds $(BUILD_REAL)/cmc_chip/gds/cmc_chip.gds \
+	  && mv $(BUILD)/cmc_chip/gds/inputs.new $(BUILD)/cmc_chip/gds/inputs.md5
 	@ls -l $(BUILD)/cmc_chip/gds/cmc_chip.gds
