@@ -43,7 +43,8 @@ Each timing view is written in a session of its own, from constraints
 without driving cells on the inputs, which would otherwise count into
 every arc. The exceptions and case analysis of both levels are listed in
 Landfall-CMC timing exceptions. The band's outline, set at first
-synthesis (see runs/), is 1,453.44 x 1,462.86 um. ``CHANNELS`` is the
+synthesis (see runs/), is 1,452.96 x 1,462.86 um in the abstract of
+run 35. ``CHANNELS`` is the
 module's own default and is read from ``BAND_INFO``, so the chip never
 overrides it.
 
@@ -86,21 +87,21 @@ The four instances are placed with the positions and orientations of
 section 8.2. Each orientation keeps the band's north edge on its own pad
 edge, and no other orientation is used. The placement of the routed chip
 is given in the following table, with lower-left corners in die
-coordinates.
+coordinates (chip DEF of run 36).
 
 ========  ===========  ======================  ================================
 Instance  Orientation  Lower-left (um)         ``core_clk`` pin (um)
 ========  ===========  ======================  ================================
-u_band0   R0           422.88, 2,233.98        1,324.6, 2,234.3
-u_band1   MY           1,916.16, 2,233.98      2,467.9, 2,234.3
-u_band2   MX           422.88, 423.36          1,324.6, 1,885.9
-u_band3   R180         1,916.16, 423.36        2,467.9, 1,885.9
+u_band0   R0           422.88, 2,233.98        1,306.1, 2,234.3
+u_band1   MY           1,915.68, 2,233.98      2,485.4, 2,234.3
+u_band2   MX           422.88, 423.36          1,306.1, 1,885.9
+u_band3   R180         1,915.68, 423.36        2,485.4, 1,885.9
 ========  ===========  ======================  ================================
 
 The band's pins are all on Metal4 and sit at the outline's edge. The 9
-sample and scan pins lie on the north edge between x = 462 and 1,017 um,
-and the 172 core-side pins on the south edge between x = 800 and 1,154 um
-(R0 view). The following rules hold at the chip.
+sample and scan pins lie on the north edge between x = 614 and 1,017 um,
+and the 172 core-side pins on the south edge between x = 799 and 1,423 um
+(R0 view, pin centres in the abstract of run 35). The following rules hold at the chip.
 
 - The plain channels between bands 0 and 1 and between bands 2 and 3 are
   at most 40 um wide (39.84 um as placed).
@@ -242,13 +243,13 @@ and 1.0 ns (min) after the band's sample clock, which is tighter on both
 sides than the chip's pad budget of 11.0 and 2.0 ns. What the spine gives the boundary paths, timed
 flat across the hierarchy, is figure M5.
 
-The timing views do not yet carry the band's wires (M6). A chip timed
-through them reads the band's clock-to-out up to 0.96 ns early at the slow
-corner, and the hold of spine-to-band paths about 0.5 ns better than the
-layout gives. Until the views are written again with the routed
-parasitics, boundary timing is judged by the flat timing of the netlists,
-and the view check (``make cmc_band-view-check``) must pass before the
-views are used alone.
+The timing views are written from the band's routed netlist with its
+SPEF, one corner a session. They agree with the band's layout within
+0.006 ns at the slow corner and 0.004 ns at the fast corner on 18 port
+paths (M6), against a tolerance of 0.025 ns. Boundary timing of the
+release is judged by the flat timing of both netlists, and the view
+check (``make cmc_band-view-check``) must pass again whenever the views
+are written anew.
 
 8.3 Test mode
 -------------
@@ -308,18 +309,20 @@ the figure that covers each.
 =========================================  ======  ===========================================================
 Risk                                       Figure  State
 =========================================  ======  ===========================================================
-northeast band farthest from the clock     M1,     its pin is 4,197 um from the ``core_clk`` pad, the farthest
-pad                                        M14     of the four, yet its registers arrive with the others'
-insertion gap on band-to-spine paths       M3,     the gap between any band and spine register is within the
-                                           M5      core skew; boundary paths pass flat at both corners
+northeast band farthest from the clock     M1,     its pin is 4,215 um from the ``core_clk`` pad, the farthest
+pad                                        M14     of the four, yet its pin arrival is within 35 ps of the
+                                                   others' and its registers land among the spine's
+insertion gap on band-to-spine paths       M3,     every band's registers arrive within the spine's spread
+                                           M5      (core skew 0.419 ns); boundary paths pass flat at both
+                                                   corners, the least by +0.226 ns of hold
 insertion gap on scan paths between        M3,     no chain crosses a level; in shift the band's lockup
-levels                                     M13     latches take the late falling edge within 6.0 ns
-setup taken by fast-corner hold repair     M9      one delay cell on the spine's read multiplexer takes 0.705 ns
-                                                   at the slow corner, where the path keeps +0.740 ns
+levels                                     M13     latches take the late falling edge at 5.22 ns, within 6.0 ns
+setup taken by fast-corner hold repair     M9      the worst slow-corner setup path through a hold buffer keeps
+                                                   +0.511 ns, of which its one buffer takes 0.386 ns
 SRAM pin hold at both corners              M7      every SRAM input meets hold at both corners, the band's
-                                                   history data pins by the least
-the dump buffer's sample-side write        M8      write port on ``adc_clk`` meets hold at the fast corner with
-                                                   delay cells on its data pins, and has over 22 ns of setup
+                                                   dump data pins by the least (+0.033 ns fast)
+the dump buffer's sample-side write        M8      write port on ``adc_clk`` meets hold at the fast corner by
+                                                   +0.033 ns on its data pins, and has over 21 ns of setup
 history read to alarm flag, at most 6      M12     held by RTL assertions in every bench run
 cycles
 =========================================  ======  ===========================================================
@@ -328,60 +331,69 @@ cycles
 ------------
 
 Every measured figure of these notes is given once, in the following
-table, with the run and commit of the databases that it was measured on.
-Run numbers refer to runs/README.rst. "Flat" is the project's flat timing
-of both routed netlists with their nominal SPEF, and "sign-off" is the
-sign-off command's report. Figures from runs 7 and 21 are of the band at
-commit 41c4d05 and the chip at commit 33639ef.
+table, with the run that it was measured on. Run numbers refer to
+runs/README.rst. Runs 35 and 36 are the band and chip of the release's
+``make signoff`` at commit 5521326, whose routed databases are byte for
+byte those of run 30. "Flat" is the project's flat timing of both routed
+netlists with their nominal SPEF (``make cmc_chip-flat-timing``),
+"figures" its figure script (``make cmc_chip-figures``), "skew" the
+insertion and skew script (``make cmc_chip-skew``), and "sign-off" the
+sign-off command's report. Times are in ns at the slow corner unless the
+fast corner is named, and the four bands give the same value unless they
+are listed.
 
 ====  ===================================================  ===========================================================  ======================
 No.   Item                                                 Figure                                                       Source
 ====  ===================================================  ===========================================================  ======================
-M1    ``core_clk`` arrival at the band pins (max, min)     slow: u_band0 2.044 / 1.633, u_band1 1.954 / 1.532,          flat, runs 7 and 21,
-                                                           u_band2 2.054 / 1.643, u_band3 1.956 / 1.533 ns;             both modes alike
-                                                           fast: 0.946, 0.942, 0.989, 0.943 ns (max)
-M2    ``adc_clk`` arrival at the band pins                 slow 0.283 to 0.285 ns, fast 0.126 to 0.127 ns               flat, runs 7 and 21
-M3    ``core_clk`` register arrival and skew               slow: spine 3.631 to 4.251 ns, bands 3.894 to 4.272 ns       skew script, runs 7
-                                                           (u_band1 3.894 to 4.174), skew 0.641 ns in both modes,       and 21
-                                                           largest insertion 4.485 ns, 5.202 ns to the lockup latches
-                                                           in shift; fast: skew 0.294 ns (func), 0.309 ns (shift)
-M4    sample clock insertion and skew                      slow 2.357 ns, skew 0.182 ns; fast skew 0.115 ns             skew script, runs 7
-                                                                                                                        and 21
-M5    boundary paths, worst over the four bands            setup slow +2.929 ns (into u_band1), +1.242 ns (out of       flat, runs 7 and 21
-                                                           u_band2); hold fast +0.150 ns (into u_band3), +0.454 ns
-                                                           (out of u_band1)
-M6    band views against the routed netlist, 18 port       views as built: up to 0.957 ns (slow) and 0.378 ns (fast);   view check, run 7
-      paths                                                views written with the routed parasitics: 0.0098 ns and
-                                                           0.0095 ns, against 0.025 ns
-M7    SRAM input hold, worst pin                           slow: band history data 0.195, dump data 0.194, spine        flat, runs 7 and 21
-                                                           history B data 0.311, history A data 0.325, log address
-                                                           0.356 ns; fast: band history data 0.088, dump data 0.094,
-                                                           address 0.110, spine history B data 0.125, log address
-                                                           0.109 ns
-M8    dump buffer write port (``adc_clk``)                 setup slow +22.34 ns; hold fast +0.094 ns (data), +0.110     flat, runs 7 and 21
-                                                           ns (address), +0.242 ns (enable)
-M9    hold buffers and their slow-corner cost              chip 1,317 cells, 3.89%, 213 needed at slow; band 329        hold-buffer report,
-                                                           cells, 0.46%, 152 needed at slow; worst slow setup through   flat, runs 7 and 21
-                                                           a hold buffer +0.740 ns, of which the buffer takes 0.705 ns
-M10   SPI and alarm pads                                   ``spi_miso`` valid 7.74 ns after the falling edge (slow),    flat, run 21
-                                                           slack 3.661 ns; ``spi_mosi`` setup slack 2.807 ns (slow);
-                                                           ``spi_cs_n`` release slack 15.66 ns (slow), 0.553 ns
-                                                           removal (fast); ``alarm`` at its pad 11.16 ns after the
-                                                           clock edge (slow), slack 3.680 ns, and no earlier than
-                                                           3.58 ns (fast)
-M11   ``rst_n`` assertion to every clear pin               10.69 ns (slow), bound 15 ns                                 flat, run 21
-M12   history read to alarm flag                           history A 6 cycles (``rtl/crossband_check.v``, the read      chip bench, run 22
-                                                           reaches ``flag_load`` in cycle 6), history B 4 cycles
-                                                           (``rtl/clock_removal.v``); no assertion fails
-M13   scan chain lengths                                   bands 3,712 cycles each, spine 1,571 and 1,569 cycles        scan shift simulation,
-                                                           (33 falling-edge registers in chain 9)                       runs 7 and 21
-M14   ``core_clk`` pin distance from its pad (Manhattan)   u_band0 3,054, u_band1 4,197, u_band2 2,706, u_band3         chip DEF, run 21
-                                                           3,849 um
-M15   sign-off slack of the chip                           setup +0.263 ns, hold -0.010 ns at the fast corner           sign-off, run 22
-                                                           (``u_clock_removal.s6_counts`` to ``cmc_record_valid``)
-M16   fill coupling bound                                  worst setup +0.157 to -0.612 ns (slow), worst hold +0.029    flat, runs 7 and 21,
-                                                           to +0.004 ns (fast), section 12                              wire capacitance +35%
+M1    ``core_clk`` arrival at the band pins (max, min)     slow: u_band0 1.824 / 1.425, u_band1 1.823 / 1.428,          figures, run 36,
+                                                           u_band2 1.826 / 1.428, u_band3 1.858 / 1.457; fast:          both modes alike
+                                                           0.884, 0.878, 0.877, 0.893 (max)
+M2    ``adc_clk`` arrival at the band pins                 slow 0.283 to 0.284 (u_band3 0.252), fast 0.127 (u_band3     figures, run 36
+                                                           0.111); held low in ``scan_shift``
+M3    ``core_clk`` register arrival and skew               slow: spine 4.091 to 4.385, bands 3.966 to 4.297             skew, run 36
+                                                           (u_band1 3.966 to 4.250), skew 0.419 in both modes,
+                                                           largest insertion 4.604, 5.223 to the lockup latches in
+                                                           shift; fast: skew 0.221 in both modes
+M4    sample clock insertion and skew                      slow 2.368, skew 0.186; fast 1.039, skew 0.101               skew, run 36
+M5    boundary paths, worst over the four bands            setup slow +2.459 (into u_band0), +1.668 (out of u_band0);   flat, run 36
+                                                           hold fast +0.226 (into u_band1), +0.293 (out of u_band3)
+M6    band views against the routed netlist, 18 port       0.0060 (slow) and 0.0040 (fast), against 0.025; a fast       view check, run 35
+      paths                                                view read at the slow corner fails by 2.187
+M7    SRAM inputs, worst pin                               hold slow: band dump data +0.113, band history data          figures, run 36
+                                                           +0.153, spine history A data +0.271, history B mask
+                                                           +0.254, log data +0.380; hold fast: band dump +0.033,
+                                                           band history +0.077, history A +0.121, history B +0.112,
+                                                           log +0.149; setup slow at least +4.016 (history A mask)
+M8    dump buffer write port (``adc_clk``)                 setup slow +21.646; hold fast +0.033 (data), +0.090          figures, run 36
+                                                           (address), +0.268 (enable)
+M9    hold buffers and their slow-corner cost              chip 1,429 cells, 4.50%, 220 needed at slow; band 270        hold-buffer report,
+                                                           cells, 0.41%, 162 needed at slow; worst slow setup through   figures, run 36
+                                                           a hold buffer +0.511, of which the buffer takes 0.386
+M10   SPI and alarm pads                                   ``spi_miso`` valid 7.901 after the falling edge, slack       figures, run 36
+                                                           +3.499 (earliest 2.878 at fast); ``spi_mosi`` setup
+                                                           +2.975; ``spi_cs_n`` recovery +14.786, removal +0.535
+                                                           (fast); ``alarm`` at its pad 12.552 after the clock edge,
+                                                           slack +2.286, and no earlier than 3.877 (fast)
+M11   ``rst_n`` to every clear pin (32,868 pins)           assertion 10.582, release 10.248 (slack +4.444), bound 15    figures, run 36
+M12   history read to alarm flag                           history A 6 cycles (``rtl/crossband_check.v``, the read      chip bench, run 36
+                                                           reaches ``flag_load`` in cycle 6, asserted there), history
+                                                           B 4 cycles (``rtl/clock_removal.v``); no assertion fails
+M13   scan chain lengths                                   bands 3,715 cycles each, spine 1,571 and 1,571 cycles        scan shift simulation,
+                                                           (33 falling-edge registers at the head of chain 9), every    run 36
+                                                           chain shifting exactly its register count
+M14   clock pad to band pin distance (Manhattan, um)       ``core_clk``: u_band0 3,036, u_band1 4,215, u_band2 2,687,   figures, run 36
+                                                           u_band3 3,866; each ``adcN_clk``: 447, 366, 447, 367
+M15   sign-off slack of the chip                           setup func +0.052 (slow), hold func +0.127 (fast)            sign-off, runs 36
+                                                                                                                        and 38
+M16   fill coupling, fill held at ground                   setup slow func +0.003 to -0.092 (loop solver ``y[23]`` in   fill timing, run 36,
+                                                           every band copy), hold fast +0.019 to +0.034; wire           section 12
+                                                           capacitance +7.0% (chip), +14.9% (each band)
 ====  ===================================================  ===========================================================  ======================
+
+The rule of the constraints on ``rst_n`` bounds its release, because the
+timer checks a clear pin only where it lets go. The assertion is measured
+separately by the figure script, with a measuring-only maximum delay on
+the falling edge to every clear pin.
 
 12 What was not run
 ===================
@@ -391,21 +403,63 @@ rules, which take over an hour on this die and which a release of over
 10,000 cells also leaves out. The band's DRC ran without density, because
 the band's GDS is filled only at the chip.
 
-No SPEF holds the fill's coupling, because both levels are extracted
-before the chip's fill is drawn. A bound was taken instead. The fill
-keeps 0.425 um from every drawn shape on Metal1 to Metal5 and 3.005 um on
-the top metals (``scripts/chip_fill.py``, its clearance and one grid
-step). The kit's extraction rules give a wire with neighbours on both
-sides at 0.42 um at most 0.047 fF/um more than a wire whose neighbours are
-2.52 um away (Metal4 and Metal5 over substrate, the largest of the 65
-tables of Metal1 to Metal5). Treating the floating fill as grounded, and
-every wire as flanked by fill on both sides over its whole length, adds
-0.047 fF/um to wires that carry 0.136 fF/um on average in the band and
-0.175 fF/um in the chip, so every wire capacitance of both SPEF files was
-raised by 35%, and the flat timing run again at both corners. The bound
-(M16) breaks setup at the slow corner by 0.612 ns on the spine's
-multiplier path (``u_clock_removal.s2_product_low``) and leaves hold
-positive at the fast corner. A bound of this kind is far above what the
-fill can add, since fill lies only where no wire runs, but it does not
-prove the fill harmless. An extraction of the filled GDS, or of the
-routed layout with the fill's squares, remains to be run.
+Sign-off's antenna check cannot see a net that crosses a band's edge,
+because the band's abstract carries no antenna areas. The chip's flow
+puts a protection diode beside every band input and beside every gate
+that a band output drives. The chip GDS of run 36 was checked once with
+a stricter copy of the kit's antenna deck, written at run time, which
+counts a diode only where it sits on the net itself, and no marker was
+found. That run was not repeated on a bad input.
+
+No SPEF of the hand-off holds the fill, because both levels are
+extracted before the chip's fill is drawn. Its effect was measured by an
+extraction with the fill in the database (``make cmc_chip-fill-timing``,
+``scripts/fill_extract.py`` and ``scripts/fill_spef.tcl``). The metal
+fill squares of the filled chip GDS (datatype 22, Metal1 to TopMetal2)
+are loaded into copies of the routed databases as shapes of the grounded
+``VSS`` net: 2,816,730 rectangles into the chip, and into each band copy
+the squares over it (and up to 5 um beyond its edge), moved into the
+band's own coordinates by the copy's orientation. The router's extractor
+then runs with the platform's rules, and its plain extraction is first
+checked to equal the hand-off SPEF byte for byte. A single square placed
+under a Metal3 wire raised that net by 0.094 fF, against about 0.08 fF
+from the rules' tables, and a square beside a wire raised it by 0.077
+fF. Holding the fill at ground gives the most capacitance that it can
+add, so the figures below bound floating fill from above for setup.
+
+The fill raises the total wire capacitance by 7.0% in the chip (402.5 to
+430.8 pF) and by 14.9% in each band copy (330.9 to about 380.3 pF). The
+worst slack of the chip timed flat, before and after, is given in the
+following table, in ns.
+
+==========  ==========  =================  =================
+Corner      Mode        Setup              Hold
+==========  ==========  =================  =================
+slow        func        +0.003 to -0.092   +0.113 to +0.177
+slow        scan_shift  +1.502 to +1.285   +0.138 to +0.177
+fast        func        +3.042 to +3.047   +0.033 to +0.034
+fast        scan_shift  +6.986 to +6.902   +0.019 to +0.034
+==========  ==========  =================  =================
+
+With the fill held at ground, setup at the slow corner in ``func`` is
+missed by up to 0.092 ns on the loop solver's ``y[23]`` in every band
+copy (u_band0 -0.092, u_band1 -0.091, u_band2 -0.090, u_band3 -0.088
+ns, total -0.361 ns). The 37 data nets of that path grow from 95.7 to
+105.1 fF (+9.8%) and its data delay by 0.095 ns, while the launch and
+capture clocks grow by 0.274 and 0.247 ns and nearly cancel. In
+``scan_shift`` the ``spi_miso`` pad net loses 0.217 ns and keeps +1.285
+ns. Hold improves at every corner. The insertion of ``core_clk`` grows
+from 4.604 to 4.817 ns at the slow corner and its skew falls from 0.419
+to 0.381 ns. The check is kept as it fails, as a listed miss.
+
+Two points bound the miss. Floating fill adds less capacitance than
+grounded fill, so the true figure lies between +0.003 and -0.092 ns. And
+the flat timing runs on the flow's nominal SPEF and reads this path's
+data delay 0.30 ns longer than the band's sign-off does (6.43 ns from
+the launch register's output to the capture pin, against 6.13 ns in
+run 35, where the band alone keeps +0.363 ns). The cause of that
+difference was not isolated. The
+front-end fill (Activ and GatPoly) is left out, because the extraction
+rules hold no front-end layers, and chip wires near a band edge still
+never see band wires, as in the plain extraction. No fill-aware SPEF is
+handed off.

@@ -403,9 +403,53 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 371,117 um2
      - closure.rst
+   * - 35
+     - 5521326
+     - band, clean checkout, ``make signoff``, recorded
+     - SIGNOFF PASS
+     - func +0.363
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 851,805 um2
+     - closure.rst
+   * - 36
+     - 5521326
+     - chip, same ``make signoff``, recorded
+     - SIGNOFF PASS
+     - func +0.052
+     - 0
+     - +0.127
+     - 10
+     - 0
+     - 371,117 um2
+     - closure.rst
+   * - 37
+     - 5521326
+     - band, run 35's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.363
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 851,805 um2
+     - closure.rst
+   * - 38
+     - 5521326
+     - chip, run 36's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.052
+     - 0
+     - +0.127
+     - 10
+     - 0
+     - 371,117 um2
+     - closure.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
 5 and 6 are shown in cmc_band_placed.png and cmc_chip_placed.png, the
-routed layouts of runs 30 (band, signed off in run 31) and 30 (chip) in
-cmc_band_routed.png and cmc_chip_routed.png.
+routed layouts of runs 35 (band) and 36 (chip), byte for byte those of
+run 30, in cmc_band_routed.png and cmc_chip_routed.png.

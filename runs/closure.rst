@@ -317,3 +317,44 @@ a run of its own. The hand-off folders, the check-routed floorplan
 checks and the band's routed equivalence were not rerun on run 30; they
 are steps of ``make signoff``, whose one clean run from an empty build
 folder is still to be made.
+
+9 The clean run and the release runs (runs 35 to 38)
+====================================================
+
+A clean clone of commit 5521326, whose only change since run 34 pins the
+default thread count at 8 (the count of every signed-off layout), was
+built into an empty build folder by one ``make signoff``. The band's
+flow and its whole sign-off (run 35, recorded) took 21 minutes, the
+chip's flow, seal ring and fill and its whole sign-off (run 36,
+recorded) 43 minutes, and the 18 project steps after them about ten
+minutes::
+
+    ci: cmc_band-signoff passed in 1276 s
+    ci: cmc_chip-signoff passed in 2554 s
+    ...
+    ci: 20 passed, 0 failed
+
+The routed databases came out byte for byte those of run 30 (band
+``6_final.odb`` MD5 c0e69168c0e461a194befbded7ec8859, chip
+5fe69c2e25e9493e7a435bbdaa49f7e4), and every figure of runs 35 and 36
+equals that of runs 31 and 34, so ``runs/signoff.csv`` did not change.
+The project's checks gave the figures of section 8 again, and the
+routed checks that had not been rerun on run 30 passed: the band's
+routed equivalence (equivalent), the floorplan and scan checks of both
+routed levels with their bad inputs, and the hand-off folders. Both
+levels were then signed off with ``--release`` on the same databases::
+
+    SIGNOFF PASS cmc_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cmc_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The setup that fast-corner hold repair takes at the slow corner, left
+open in section 8, is now measured by ``make cmc_chip-figures`` on the
+chip of run 36: the worst slow-corner setup path through a hold buffer
+(``u_chip_regs.access_addr[10]`` to ``u_chip_regs.read_data[7]``) keeps
++0.511 ns, and its one hold buffer takes 0.386 ns of its 5.984 ns data
+delay.
+
+The sign-off refuses ``--release`` together with ``--record``, because a
+release compares its figures with the record, so runs 37 and 38 were
+not recorded.
+
