@@ -192,8 +192,8 @@ connects band b's pins to the pads ``scan_in[2b+1:2b]`` and
 ``scan_out[2b+1:2b]`` on that band's edge, with no flip-flop between pad
 and pin, so no chain crosses a level. In ``scan_shift`` the chip drives
 ``core_clk`` at 40 ns, holds ``test_mode`` and ``scan_en`` at 1 and
-asserts no reset but ``rst_n``. The chain lengths are given in section
-12.
+asserts no reset but ``rst_n``. The chain lengths are figure M13 of
+section 11.
 
 7 What the chip provides
 ========================
