@@ -73,15 +73,16 @@ cmc_chip    GDS sealed and filled, routed netlist, SPEF at nominal RC, source SD
 ==========  =====================================================================
 
 The manifests of the release's hand-off folders are committed as
-runs/handoff_cmc_band.txt and runs/handoff_cmc_chip.txt. The band's
-files equal, digest for digest, those that runs 35 to 38 read. The
-chip's sealed and filled GDS of runs 36 and 38 (SHA-256 bda568b6...)
-came from a fill whose tiles were inserted in the order that its threads
-finished, so a second build gave other bytes. The fill now inserts its
-tiles in a fixed order and is redone only when its inputs change. The
-chip GDS of the hand-off was built so, and ``scripts/gds_compare.py``
-finds the same shapes and instances in every one of its 454 cells as in
-the GDS that sign-off judged, whose bytes differ.
+runs/handoff_cmc_band.txt and runs/handoff_cmc_chip.txt, and each lists
+every file that sign-off read as equal to what it judged. The chip's
+sealed and filled GDS of runs 36 and 38 (SHA-256 bda568b6...) came from a
+fill whose tiles were inserted in the order that its threads finished,
+so building it again gave other bytes with the same shapes and
+instances in every one of its 454 cells (``scripts/gds_compare.py``).
+The fill now inserts its tiles in a fixed order and is redone only when
+its inputs change. The chip GDS of the hand-off was built so (MD5
+f77ec36e42b88849b4dc78eac145b18b), and run 39 signed the chip off whole
+on it, SIGNOFF PASS with the figures of run 36.
 
 4 Known limitations
 ===================

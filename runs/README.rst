@@ -447,6 +447,17 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 371,117 um2
      - closure.rst
+   * - 39
+     - 4ddc10c
+     - chip, run 36's layout with the repeatable fill's GDS
+     - SIGNOFF PASS
+     - func +0.052
+     - 0
+     - +0.127
+     - 10
+     - 0
+     - 371,117 um2
+     - closure.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs

@@ -358,3 +358,19 @@ The sign-off refuses ``--release`` together with ``--record``, because a
 release compares its figures with the record, so runs 37 and 38 were
 not recorded.
 
+After the release, ``make handoff`` made the chip's sealed and filled GDS
+again, and its bytes differed from those that runs 36 and 38 had judged
+(SHA-256 bda568b6...), although ``scripts/gds_compare.py`` found the same
+shapes and instances in all 454 cells. The fill had inserted its tiles
+in the order that its eight threads finished them. It now inserts them
+in tile order (two fills of the same sealed GDS at eight threads gave
+equal bytes), and the GDS step runs again only when its inputs change in
+content. Run 39 signed off the chip whole on the GDS made so (MD5
+f77ec36e42b88849b4dc78eac145b18b), with the same figures as run 36::
+
+    SIGNOFF PASS cmc_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The hand-off folders were then written by ``make handoff``, and their
+manifests show every file that sign-off read as equal to what it judged
+(runs/handoff_cmc_band.txt, runs/handoff_cmc_chip.txt).
+

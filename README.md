@@ -17,7 +17,8 @@ Release 1.0 is commit 5521326 (tag `v1.0`). From a clean checkout of
 that commit with an empty build folder, `make signoff` built both levels
 to GDS and gave SIGNOFF PASS on the band (run 35) and then on the chip
 (run 36), and every project check after them passed. Both levels then
-gave SIGNOFF PASS again with `--release` (band run 37, chip run 38).
+gave SIGNOFF PASS again with `--release` (band run 37, chip run 38), and
+the chip's hand-off GDS, rebuilt with a repeatable fill, in run 39.
 Only SIGNOFF PASS counts as signed off. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), the runs are listed in
 [runs/README.rst](runs/README.rst), and the closure of the first pass's
@@ -110,7 +111,7 @@ listed in the following table.
 | With the chip's metal fill extracted and held at ground, flat timing misses setup at the slow corner in `func` by 0.092 ns on the loop solver's `y[23]` in every band copy (+0.003 ns without fill); hold improves | listed miss: `make cmc_chip-fill-timing` fails and stays in `make signoff`. Floating fill adds less, so the true figure lies between +0.003 and -0.092 ns; the flat timing's data delay on that path is also 0.30 ns longer than the band sign-off's (integration notes, section 12) |
 | The hold-buffer report's own timing sessions read the band's worst hold at -0.029 ns (slow func) and -0.133 ns (slow scan_shift) on nominal parasitics, where sign-off reads +0.171 and +0.143 ns | the worst path there is an input port (``cfg_wdata[27]`` into its pin register, slow func), whose register's clock arrives 0.46 ns after the mean arrival that the port budget counts from; why sign-off's port paths read higher is not explained. Flat timing, which puts the spine's real register in place of the budget, gives the band's input paths +0.226 ns at the fast corner (integration notes, M5). The report's slack column is for information, and sign-off's figure is the one that counts |
 | The band's hand-off carries one nominal SPEF, because the kit's flow platform has one set of extraction rules | sign-off scales it by 1.12 and 0.88 at the slow and fast corners |
-| The chip GDS that runs 36 and 38 judged came from a fill whose tiles were inserted in the order its threads finished, so a rebuild gave other bytes | fixed after the release: tiles go in a fixed order and the GDS is rebuilt only when its inputs change; the hand-off's chip GDS has the same shapes and instances in every cell as the judged one (`scripts/gds_compare.py`), but not the same bytes |
+| The chip GDS that runs 36 and 38 judged came from a fill whose tiles were inserted in the order its threads finished, so a rebuild gave other bytes | fixed after the release: tiles go in a fixed order and the GDS is rebuilt only when its inputs change; the hand-off's chip GDS, built so, has the same shapes and instances in every cell as the judged one (`scripts/gds_compare.py`) and was signed off whole in run 39 (SIGNOFF PASS) |
 | Sign-off does not see antenna breaks on nets across a band's edge (the band's abstract has no antenna areas) | diodes beside every band input and every gate a band output drives; a stricter copy of the kit's antenna deck found no marker on the chip GDS of run 36, run once as a probe, not seen to fail on a bad input |
 
 ## Tools
