@@ -19,7 +19,10 @@ to GDS and gave SIGNOFF PASS on the band (run 35) and then on the chip
 (run 36), and every project check after them passed. Both levels then
 gave SIGNOFF PASS again with `--release` (band run 37, chip run 38), and
 the chip's hand-off GDS, rebuilt with a repeatable fill, in run 39.
-Only SIGNOFF PASS counts as signed off. The release notes are in
+Only SIGNOFF PASS counts as signed off. One project check fails and is
+listed as a miss: timed flat with the chip's metal fill extracted and
+held at ground, slow-corner setup is missed by up to 0.092 ns inside each
+band's loop solver (section below). The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), the runs are listed in
 [runs/README.rst](runs/README.rst), and the closure of the first pass's
 misses is recorded in [runs/closure.rst](runs/closure.rst). The RTL was
