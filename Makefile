@@ -38,6 +38,33 @@ DEF_STAGES := 2_floorplan 3_3_place_gp 3_place
 .PHONY: all ci FORCE
 all:
 
+# ----------------------------------------------------------------------------
+# Routed layouts that the project's checks and the hand-off read
+# ----------------------------------------------------------------------------
+
+# eco: release 1.1, the timing ECO of eco/eco.mk on the 1.0 databases; base:
+# release 1.0's databases as the layout flow builds them
+ROUTED ?= eco
+ifeq ($(ROUTED),eco)
+ROUTED_DIR     := eco/handoff
+ROUTED_VARIANT := eco
+ROUTED_GDS_DIR := $(BUILD)/cmc_chip/eco/gds
+ROUTED_SUFFIX  := _eco
+ROUTED_TARGET  := eco-handoff
+else ifeq ($(ROUTED),base)
+ROUTED_DIR     := handoff
+ROUTED_VARIANT := base
+ROUTED_GDS_DIR := $(BUILD)/cmc_chip/gds
+ROUTED_SUFFIX  :=
+ROUTED_TARGET  := handoff
+else
+$(error ROUTED is eco or base)
+endif
+# $(1) level: its routed views, databases and sign-off report
+routed_views   = $(BUILD)/$(1)/$(ROUTED_DIR)
+routed_results = $(abspath $(BUILD)/$(1)/orfs)/results/ihp-sg13g2/$(1)/$(ROUTED_VARIANT)
+routed_report  = $(BUILD)/signoff/$(1)$(ROUTED_SUFFIX)/report.json
+
 include tools/tools.mk
 
 comma := ,
@@ -117,11 +144,12 @@ CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $($(1)_LEFS)" CHECK_CONFIG=$($(1)_CONFIG)
   openroad -no_init -exit scripts/check_floorplan.tcl
 endef
 
-# $(1) level, $(2) saved stage, $(3) work folder: that stage's netlist against the RTL
+# $(1) level, $(2) saved stage, $(3) work folder, $(4) results folder if not
+# the layout flow's base variant: that stage's netlist against the RTL
 define EQUIV_CHECK
 rm -rf $(BUILD_REAL)/$(1)/$(3) && mkdir -p $(BUILD_REAL)/$(1)/$(3)/in
 $(call EQUIV_REFERENCE,$(1),$(BUILD_REAL)/$(1)/$(3))
-NETLIST_ODB=$($(1)_RESULTS)/$(2).odb NETLIST_OUT=$(BUILD_REAL)/$(1)/$(3)/in/netlist.v \
+NETLIST_ODB=$(or $(4),$($(1)_RESULTS))/$(2).odb NETLIST_OUT=$(BUILD_REAL)/$(1)/$(3)/in/netlist.v \
   NETLIST_DROP_PORTS="$(addsuffix *,$($(1)_SCAN_OUTPUTS))" \
   $(call PNR_RUN,flow/scripts/write_netlist.tcl,$(BUILD_REAL)/$(1)/$(3)/netlist.log)
 cp -r $(BUILD)/$(1)/synth/stages $(BUILD_REAL)/$(1)/$(3)/in/stages
@@ -324,6 +352,7 @@ CI_TARGETS := check-tools unit-tests
 
 include $(wildcard flow/*/level.mk)
 include flow/handoff.mk
+include eco/eco.mk
 
 # Each level adds its CI targets to CI_TARGETS; every step runs, and the
 # summary counts them
@@ -334,6 +363,19 @@ ci:
 # then the project's own checks, each with its failing bad input. The flat
 # timing with the fill held at ground misses slow setup and fails here, as a
 # listed miss
+ifeq ($(ROUTED),eco)
+# Release 1.1: release 1.0 rebuilt to its own digests, the ECO on it, the
+# ECO's sign-off at both levels and the project's checks on the ECO'd layouts
+SIGNOFF_STEPS := eco-base-check eco-base-check-bad cmc_band-eco-signoff cmc_chip-eco-signoff \
+                 cmc_band-eco-equiv-routed \
+                 cmc_band-eco-check-routed cmc_band-check-bad cmc_chip-eco-check-routed cmc_chip-check-bad \
+                 scan-shift scan-shift-bad four-state four-state-bad \
+                 cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
+                 cmc_band-eco-hold-bad cmc_chip-eco-hold-bad cmc_band-view-check cmc_band-view-check-bad \
+                 cmc_chip-figures cmc_chip-figures-bad cmc_chip-fill-timing cmc_chip-fill-timing-bad \
+                 hold-report
+else
+# Release 1.0
 SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
                  cmc_band-check-routed cmc_band-check-bad cmc_chip-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \
@@ -341,6 +383,8 @@ SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
                  cmc_band-hold-bad cmc_chip-hold-bad cmc_band-view-check cmc_band-view-check-bad \
                  cmc_chip-figures cmc_chip-figures-bad cmc_chip-fill-timing cmc_chip-fill-timing-bad \
                  hold-report
+
+endif
 
 .PHONY: signoff
 signoff:

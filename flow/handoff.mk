@@ -4,10 +4,15 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-# GDS of each level as it is handed off: the chip's is sealed and filled
-cmc_band_HANDOFF_GDS   := $(BUILD)/cmc_band/handoff/cmc_band.gds
-cmc_chip_HANDOFF_GDS   := $(BUILD)/cmc_chip/gds/cmc_chip.gds
-cmc_chip_HANDOFF_NEEDS := cmc_chip-gds
+# GDS of each level as it is handed off: the chip's is sealed and filled.
+# The routed views are those of the layouts that ROUTED names (Makefile).
+cmc_band_HANDOFF_GDS   := $(call routed_views,cmc_band)/cmc_band.gds
+cmc_chip_HANDOFF_GDS   := $(ROUTED_GDS_DIR)/cmc_chip.gds
+cmc_chip_HANDOFF_NEEDS := $(if $(filter eco,$(ROUTED)),cmc_chip-eco-gds,cmc_chip-gds)
+
+# $(1) level, $(2) corner in capitals: the Liberty files of the routed level's
+# macros and partitions at that corner
+routed_libs = $(if $(filter eco,$(ROUTED)),$($(1)_ECO_$(2)_LIBS),$($(1)_$(2)_LIBS))
 
 # The chip's sign-off judges the band's views too
 cmc_band_HANDOFF_READERS := cmc_chip
@@ -21,19 +26,19 @@ cmc_band_HANDOFF_READERS := cmc_chip
 # were written in, all in one folder with a manifest
 define handoff_views
 .PHONY: $(1)-handoff-views
-$(1)-handoff-views: $(1)-handoff $$($(1)_HANDOFF_NEEDS)
+$(1)-handoff-views: $(1)-$(ROUTED_TARGET) $$($(1)_HANDOFF_NEEDS)
 	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 	@cp $$($(1)_HANDOFF_GDS) $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).spef $(HANDOFF_DIR)/$(1)/
+	@cp $(call routed_views,$(1))/$(1).v $(call routed_views,$(1))/$(1).spef $(HANDOFF_DIR)/$(1)/
 	@cp $$($(1)_SDC) $(HANDOFF_DIR)/$(1)/$(1).sdc
 	@for corner in $$($(1)_VIEW_CORNERS); do \
-	  cp $(BUILD)/$(1)/handoff/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; \
+	  cp $(call routed_views,$(1))/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; \
 	done
-	@[ -z "$$($(1)_VIEW_CORNERS)" ] || cp $(BUILD)/$(1)/handoff/$(1).lef $(HANDOFF_DIR)/$(1)/
+	@[ -z "$$($(1)_VIEW_CORNERS)" ] || cp $(call routed_views,$(1))/$(1).lef $(HANDOFF_DIR)/$(1)/
 	@for mode in $$($(1)_MODES) $$(if $$($(1)_VIEW_CORNERS),view); do \
-	  MODE_LIBS="$(STDCELL_SLOW_LIB) $$($(1)_SLOW_LIBS)" MODE_ODB=$$($(1)_RESULTS)/6_final.odb \
-	  MODE_SPEF=$(BUILD)/$(1)/handoff/$(1).spef MODE_NAME=$$$$mode MODE_SDC=$$($(1)_SDC) \
+	  MODE_LIBS="$(STDCELL_SLOW_LIB) $$(call routed_libs,$(1),SLOW)" MODE_ODB=$(call routed_results,$(1))/6_final.odb \
+	  MODE_SPEF=$(call routed_views,$(1))/$(1).spef MODE_NAME=$$$$mode MODE_SDC=$$($(1)_SDC) \
 	  MODE_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
 	  $$(call PNR_RUN,scripts/write_mode_sdc.tcl,$(HANDOFF_DIR)/logs/$(1)/sdc_$$$$mode.log) || exit 1; \
 	  printf '%s constraints: ' $$$$mode; \
@@ -42,13 +47,13 @@ $(1)-handoff-views: $(1)-handoff $$($(1)_HANDOFF_NEEDS)
 	@if [ -f $(HANDOFF_DIR)/$(1)/$(1)_view.sdc ] && \
 	    grep -q "^set_driving_cell" $(HANDOFF_DIR)/$(1)/$(1)_view.sdc; then \
 	  echo "handoff: the timing views were written with driving cells on the inputs"; exit 1; fi
-	@python3 scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF_DIR)/$(1) \
-	  --database $$($(1)_RESULTS)/6_final.odb \
-	  $$(foreach reader,$(1) $$($(1)_HANDOFF_READERS),--report $(BUILD)/signoff/$$(reader)/report.json) \
+	@python3 scripts/handoff_manifest.py --level $(1) --name $(1)$(ROUTED_SUFFIX) --folder $(HANDOFF_DIR)/$(1) \
+	  --database $(call routed_results,$(1))/6_final.odb \
+	  $$(foreach reader,$(1) $$($(1)_HANDOFF_READERS),--report $$(call routed_report,$$(reader))) \
 	  --runs runs/signoff.csv --rules-dir $(PLATFORM_DIR) \
 	  --source $(1).gds=$$($(1)_HANDOFF_GDS) \
 	  $$(foreach file,$(1).v $(1).spef $(1).lef $$(foreach corner,$$($(1)_VIEW_CORNERS),$(1)_$$(corner).lib), \
-	    --source $$(file)=$(BUILD)/$(1)/handoff/$$(file)) \
+	    --source $$(file)=$(call routed_views,$(1))/$$(file)) \
 	  --source $(1).sdc=$$($(1)_SDC) \
 	  --output $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 endef
@@ -72,11 +77,12 @@ VIEW_CHECK_TOLERANCE_NS ?= 0.025
 VIEW_CHECK_PORTS := cfg_wdata[0] cfg_valid epoch_strobe soft_reset adc_i[0] \
                     cfg_ready res_valid res_sd[0] held
 
-# Folder of the timing views under test
-VIEW_CHECK_VIEWS ?= $(BUILD)/cmc_band/handoff
+# Folder of the timing views under test, and of the routed band they describe
+VIEW_CHECK_VIEWS  ?= $(call routed_views,cmc_band)
+VIEW_CHECK_ROUTED := $(call routed_views,cmc_band)
 
 VIEW_CHECK_INPUTS := $(VIEW_CHECK_VIEWS)/cmc_band_slow.lib $(VIEW_CHECK_VIEWS)/cmc_band_fast.lib \
-                     $(addprefix $(BUILD)/cmc_band/handoff/cmc_band,.v .spef) \
+                     $(addprefix $(VIEW_CHECK_ROUTED)/cmc_band,.v .spef) \
                      flow/cmc_band/cmc_band.sdc scripts/view_check.tcl scripts/view_compare.py
 
 # $(1) side (view or layout), $(2) corner, $(3) band view file for the view side, $(4) name
@@ -88,7 +94,7 @@ esac; \
 [ $(1) = view ] && macros="$(3)"; \
 VIEW_CHECK_SIDE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_LIBS="$$libs $$macros" \
 VIEW_CHECK_WRAPPER=$(VIEW_CHECK_DIR)/$(4)_wrapper.v \
-VIEW_CHECK_NETLIST=$(BUILD)/cmc_band/handoff/cmc_band.v VIEW_CHECK_SPEF=$(BUILD)/cmc_band/handoff/cmc_band.spef \
+VIEW_CHECK_NETLIST=$(VIEW_CHECK_ROUTED)/cmc_band.v VIEW_CHECK_SPEF=$(VIEW_CHECK_ROUTED)/cmc_band.spef \
 VIEW_CHECK_SDC=flow/cmc_band/cmc_band.sdc VIEW_CHECK_PORTS="$(VIEW_CHECK_PORTS)" \
 VIEW_CHECK_OUT=$(VIEW_CHECK_DIR)/$(4).txt \
 $(call PNR_RUN,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$(4).log)
@@ -133,8 +139,10 @@ HOLD_LEVELS     := cmc_band cmc_chip
 define HOLD_REPORT_SESSIONS
 for mode in $($(1)_MODES); do \
   log=$(HOLD_REPORT_DIR)/$(1)_$(2)_$$mode.log; \
-  ( HOLD_LIBS="$(STDCELL_$(3)_LIB) $($(1)_$(3)_LIBS)" HOLD_CORNER=$(2) HOLD_MODE=$$mode \
-    HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) $(call HOLD_RUN,$(1)) \
+  ( HOLD_LIBS="$(STDCELL_$(3)_LIB) $(call routed_libs,$(1),$(3))" HOLD_CORNER=$(2) HOLD_MODE=$$mode \
+    HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_ODB=$(call routed_results,$(1))/6_final.odb \
+    HOLD_SPEF=$(call routed_views,$(1))/$(1).spef HOLD_SDC=$($(1)_SDC) HOLD_PATTERN='hold*' \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
     $(call PNR_RUN,flow/scripts/hold_buffers.tcl,$$log) ) > /dev/null || status=1; \
   entries="$$entries --entry $(1):$(2):$$mode:$$log"; \
 done;
@@ -143,13 +151,13 @@ endef
 # Every level, corner and mode is counted, then the report is written, and
 # the target fails if any share is over its limit
 .PHONY: hold-report
-hold-report: $(foreach level,$(HOLD_LEVELS),$(BUILD)/$(level)/handoff/$(level).spef)
+hold-report: $(foreach level,$(HOLD_LEVELS),$(call routed_views,$(level))/$(level).spef)
 	@mkdir -p $(HOLD_REPORT_DIR); status=0; entries=; \
 	$(foreach level,$(HOLD_LEVELS),$(call HOLD_REPORT_SESSIONS,$(level),slow,SLOW) \
 	  $(call HOLD_REPORT_SESSIONS,$(level),fast,FAST)) \
 	python3 scripts/hold_report.py $$entries \
-	  $(foreach level,$(HOLD_LEVELS),--database $(level)=$($(level)_RESULTS)/6_final.odb \
-	    --report $(level)=$(BUILD)/signoff/$(level)/report.json \
+	  $(foreach level,$(HOLD_LEVELS),--database $(level)=$(call routed_results,$(level))/6_final.odb \
+	    --report $(level)=$(call routed_report,$(level)) \
 	    --layout $(level)=$($(level)_HANDOFF_GDS)) \
 	  --output $(HOLD_REPORT) || status=1; \
 	exit $$status

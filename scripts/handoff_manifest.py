@@ -64,9 +64,32 @@ def liberty_corner(path, name):
     return f"{voltage.group(1)} V, {temperature.group(1)} C"
 
 
+def shown(path):
+    """The path as the checkout names it: under build/, in the checkout, or under
+    $FLOW_HOME or $PDK_ROOT, so that no folder of the machine that wrote it shows."""
+    root = git("rev-parse", "--show-toplevel").strip()
+    absolute = os.path.abspath(path)
+    real = os.path.realpath(path)
+    build = os.path.realpath(os.path.join(root, "build"))
+    if real == build or real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    if absolute.startswith(root + os.sep):
+        return os.path.relpath(absolute, root)
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        value = os.environ.get(variable)
+        if not value:
+            continue
+        for base in (os.path.abspath(value), os.path.realpath(value)):
+            for candidate in (absolute, real):
+                if candidate.startswith(base + os.sep):
+                    return f"${variable}/{os.path.relpath(candidate, base)}"
+    return absolute
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--name", help="the level's sign-off configuration name in the runs table (default the level)")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--database", required=True)
     parser.add_argument("--report", action="append", required=True,
@@ -95,7 +118,7 @@ def main():
     if not os.path.isfile(arguments.database):
         sys.exit(f"manifest: no routed database {arguments.database}")
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(arguments.database))
-    lines.append(f"Database       {arguments.database}, {stamp.strftime('%Y-%m-%d %H:%M')}, "
+    lines.append(f"Database       {shown(arguments.database)}, {stamp.strftime('%Y-%m-%d %H:%M')}, "
                  f"md5 {digest(arguments.database, 'md5')}")
 
     # Sign-off runs: this level's, and those of levels that read its views
@@ -107,12 +130,13 @@ def main():
         inputs.update(report.get("inputs", {}))
         stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path))
         figures = report.get("figures", {})
-        lines.append(f"Sign-off       {path}, {stamp.strftime('%Y-%m-%d %H:%M')}, {report['name']} verdict "
+        lines.append(f"Sign-off       {shown(path)}, {stamp.strftime('%Y-%m-%d %H:%M')}, {report['name']} verdict "
                      f"{report['verdict']}, setup {figures.get('setup_slack_ns', 'none')} ns, "
                      f"hold {figures.get('hold_slack_ns', 'none')} ns")
-    rows = [row for row in csv.DictReader(open(arguments.runs)) if row["name"] == level]
+    name = arguments.name or level
+    rows = [row for row in csv.DictReader(open(arguments.runs)) if row["name"] == name]
     if not rows:
-        sys.exit(f"manifest: {arguments.runs} holds no row of {level}")
+        sys.exit(f"manifest: {arguments.runs} holds no row of {name}")
     recorded = git("log", "-1", "--format=%h %cs", "--", arguments.runs).strip() or "not committed"
     lines.append(f"Recorded       {arguments.runs} at commit {recorded}: "
                  + ", ".join(f"{row['figure']} {row['value']}" for row in rows
@@ -125,10 +149,10 @@ def main():
         sys.exit(f"manifest: no extraction rules in {arguments.rules_dir}")
     if len(rules) == 1:
         lines.append(f"Parasitics     the flow platform holds one extraction rules file "
-                     f"({rules[0]}, md5 {digest(rules[0], 'md5')}), so one SPEF is written, at nominal RC. "
+                     f"({shown(rules[0])}, md5 {digest(rules[0], 'md5')}), so one SPEF is written, at nominal RC. "
                      f"Sign-off scales its capacitance by 1.12 at the slow corner and 0.88 at the fast one.")
     else:
-        lines.append(f"Parasitics     {len(rules)} rules files: {', '.join(rules)}")
+        lines.append(f"Parasitics     {len(rules)} rules files: {', '.join(shown(rule) for rule in rules)}")
     lines.append("")
 
     # Files
