@@ -154,8 +154,8 @@ SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
                RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-BAND_NETLIST := $(BUILD)/cmc_band/handoff/cmc_band.v
-CHIP_NETLIST := $(BUILD)/cmc_chip/handoff/cmc_chip.v
+BAND_NETLIST := $(call routed_views,cmc_band)/cmc_band.v
+CHIP_NETLIST := $(call routed_views,cmc_chip)/cmc_chip.v
 
 # Four states from X, with the cells' specify blocks off
 SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1
@@ -271,8 +271,8 @@ SAMPLE_SKEW_LIMIT_NS ?= 0.6
 # Flat chip
 # ----------------------------------------------------------------------------
 
-FLAT_CHIP_VIEWS = $(BUILD)/cmc_chip/handoff
-FLAT_BAND_VIEWS = $(BUILD)/cmc_band/handoff
+FLAT_CHIP_VIEWS = $(call routed_views,cmc_chip)
+FLAT_BAND_VIEWS = $(call routed_views,cmc_band)
 FLAT_INPUTS     = $(FLAT_CHIP_VIEWS)/cmc_chip.v $(FLAT_CHIP_VIEWS)/cmc_chip.spef \
                   $(FLAT_BAND_VIEWS)/cmc_band.v $(FLAT_BAND_VIEWS)/cmc_band.spef \
                   flow/cmc_chip/cmc_chip.sdc scripts/flat_design.tcl
@@ -369,9 +369,9 @@ cmc_chip-skew-bad: $(FLAT_INPUTS) scripts/clock_skew.tcl $(TIMING_DIR)/cmc_band_
 # databases as ground wires and extracted again: the chip with all fill in
 # the die, each band with the fill over its copy in its own coordinates.
 FILL_DIR          = $(TIMING_DIR)/fill
-FILL_GDS         ?= $(BUILD)/cmc_chip/gds/cmc_chip.gds
-FILL_CHIP_RESULTS = $(BUILD)/cmc_chip/orfs/results/ihp-sg13g2/cmc_chip/base
-FILL_BAND_RESULTS = $(BUILD)/cmc_band/orfs/results/ihp-sg13g2/cmc_band/base
+FILL_GDS         ?= $(ROUTED_GDS_DIR)/cmc_chip.gds
+FILL_CHIP_RESULTS = $(call routed_results,cmc_chip)
+FILL_BAND_RESULTS = $(call routed_results,cmc_band)
 FILL_MARGIN_UM    = 5.0
 FILL_THREADS      = 4
 FILL_INPUTS       = $(FILL_GDS) $(FLAT_CHIP_VIEWS)/cmc_chip.def $(FLAT_CHIP_VIEWS)/cmc_chip.gds \
@@ -467,7 +467,7 @@ cmc_chip-fill-timing: $(FILL_INPUTS) $(FLAT_INPUTS) scripts/fill_extract.py scri
 	exit $$status
 
 # The sealed GDS before fill must fail on its capacitance
-FILL_BAD_GDS ?= $(BUILD)/cmc_chip/gds/sealed.gds
+FILL_BAD_GDS ?= $(ROUTED_GDS_DIR)/sealed.gds
 
 cmc_chip-fill-timing-bad: $(FILL_BAD_GDS)
 	@mkdir -p $(TIMING_DIR)
