@@ -131,6 +131,11 @@ cmc_band-view-check-bad: $(VIEW_CHECK_INPUTS)
 # ----------------------------------------------------------------------------
 
 HOLD_REPORT     ?= runs/hold_buffers.rst
+# The sessions read sign-off's own extraction of each corner (via resistance,
+# capacitance scaled for the corner), from the sign-off run of the level
+HOLD_CORNER_NAME_slow := slow_1p08V_125C
+HOLD_CORNER_NAME_fast := fast_1p32V_m40C
+hold_report_spef = $(dir $(call routed_report,$(1)))parasitics/$(HOLD_CORNER_NAME_$(2)).spef
 HOLD_REPORT_DIR := $(BUILD)/hold_report
 HOLD_LEVELS     := cmc_band cmc_chip
 
@@ -141,8 +146,8 @@ for mode in $($(1)_MODES); do \
   log=$(HOLD_REPORT_DIR)/$(1)_$(2)_$$mode.log; \
   ( HOLD_LIBS="$(STDCELL_$(3)_LIB) $(call routed_libs,$(1),$(3))" HOLD_CORNER=$(2) HOLD_MODE=$$mode \
     HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_ODB=$(call routed_results,$(1))/6_final.odb \
-    HOLD_SPEF=$(call routed_views,$(1))/$(1).spef HOLD_SDC=$($(1)_SDC) HOLD_PATTERN='hold*' \
-    PLATFORM_DIR=$(PLATFORM_DIR) \
+    HOLD_SPEF=$(call hold_report_spef,$(1),$(2)) HOLD_PARASITICS="sign-off's $(2) parasitics" \
+    HOLD_SDC=$($(1)_SDC) HOLD_PATTERN='hold*' PLATFORM_DIR=$(PLATFORM_DIR) \
     $(call PNR_RUN,flow/scripts/hold_buffers.tcl,$$log) ) > /dev/null || status=1; \
   entries="$$entries --entry $(1):$(2):$$mode:$$log"; \
 done;
@@ -151,7 +156,7 @@ endef
 # Every level, corner and mode is counted, then the report is written, and
 # the target fails if any share is over its limit
 .PHONY: hold-report
-hold-report: $(foreach level,$(HOLD_LEVELS),$(call routed_views,$(level))/$(level).spef)
+hold-report: $(foreach level,$(HOLD_LEVELS),$(foreach corner,slow fast,$(call hold_report_spef,$(level),$(corner))))
 	@mkdir -p $(HOLD_REPORT_DIR); status=0; entries=; \
 	$(foreach level,$(HOLD_LEVELS),$(call HOLD_REPORT_SESSIONS,$(level),slow,SLOW) \
 	  $(call HOLD_REPORT_SESSIONS,$(level),fast,FAST)) \
@@ -159,5 +164,6 @@ hold-report: $(foreach level,$(HOLD_LEVELS),$(call routed_views,$(level))/$(leve
 	  $(foreach level,$(HOLD_LEVELS),--database $(level)=$(call routed_results,$(level))/6_final.odb \
 	    --report $(level)=$(call routed_report,$(level)) \
 	    --layout $(level)=$($(level)_HANDOFF_GDS)) \
+	  --parasitics "sign-off's extraction of that corner, from the level's sign-off run" \
 	  --output $(HOLD_REPORT) || status=1; \
 	exit $$status

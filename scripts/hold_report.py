@@ -62,6 +62,18 @@ def read_log(path, corner, mode):
     return found
 
 
+def signoff_hold(report, corner, mode):
+    """Sign-off's worst hold slack at this corner and mode, or why there is none."""
+    if not os.path.isfile(report):
+        return "no report"
+    figures = json.load(open(report)).get("figures", {})
+    found = [value for key, value in figures.items()
+             if key.startswith(f"hold_slack_{mode}_{corner}_") and key.endswith("_ns")]
+    if len(found) != 1:
+        return "not recorded"
+    return f"{found[0]:.3f}"
+
+
 def table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
@@ -78,6 +90,8 @@ def main():
     parser.add_argument("--report", action="append", required=True, help="LEVEL=report.json")
     parser.add_argument("--layout", action="append", required=True,
                         help="LEVEL=GDS whose digest the sign-off report recorded")
+    parser.add_argument("--parasitics", default="its nominal parasitics",
+                        help="the parasitics that the sessions read, as the report names them")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -88,7 +102,7 @@ def main():
     commit = git("rev-parse", "--short=7", "HEAD")
 
     rows = [["Level", "Corner", "Mode", "Cells", "Cell area (um2)", "Hold buffers", "Area (um2)",
-             "Share", "Needed here", "Worst hold (ns)", "Result"]]
+             "Share", "Needed here", "Worst hold (ns)", "Sign-off hold (ns)", "Result"]]
     failed = []
     for entry in arguments.entry:
         level, corner, mode, log = entry.split(":", 3)
@@ -100,7 +114,8 @@ def main():
         result = found["verdict"][0]
         if result != "PASS":
             failed.append(f"{level} {corner} {mode}")
-        rows.append([level, corner, mode, cells, area, count, buffer_area, f"{share}%", needed, worst, result])
+        rows.append([level, corner, mode, cells, area, count, buffer_area, f"{share}%", needed, worst,
+                     signoff_hold(reports.get(level, ""), corner, mode), result])
 
     sources = []
     for level, database in databases.items():
@@ -155,10 +170,10 @@ def main():
         "====================",
         "",
         "Each corner and mode is timed in a session of its own with the level's constraints and "
-        "its nominal parasitics. The count and area do not change with the corner. \"Needed here\" "
-        "counts the buffers whose hold slack at that corner is smaller than their own delay, and the "
-        "worst hold slack is the session's, on nominal parasitics rather than sign-off's corner "
-        "parasitics.",
+        f"{arguments.parasitics}. The count and area do not change with the corner. \"Needed here\" "
+        "counts the buffers whose hold slack at that corner is smaller than their own delay. The "
+        "worst hold slack is the session's; sign-off's figure for the same corner and mode stands "
+        "beside it.",
         "",
     ]
     lines += table(rows)

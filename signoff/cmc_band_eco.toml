@@ -48,10 +48,11 @@ start  = "build/cmc_band/handoff/cmc_band.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "release 1.1 is a sizing and buffering ECO on the routed band of release 1.0"
 
-# The ECO's size, as the rounds of eco/eco.mk made it
+# The ECO's size: the rounds of eco/eco.mk added 19 cells, resized 29, moved
+# 6 and rerouted 119 nets (run 42)
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 30
 
 [[goal]]
 figure = "cells_removed"
@@ -59,15 +60,15 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 60
-
-[[goal]]
-figure = "cells_moved"
 max    = 40
 
 [[goal]]
+figure = "cells_moved"
+max    = 20
+
+[[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 200
 
 # ----------------------------------------------------------------------------
 # Modes

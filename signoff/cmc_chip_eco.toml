@@ -64,10 +64,11 @@ start  = "build/cmc_chip/handoff/cmc_chip.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "release 1.1 is a sizing ECO on the routed chip of release 1.0, with the band's ECO views"
 
-# The ECO's size, as the rounds of eco/eco.mk made it
+# The ECO's size: the rounds of eco/eco.mk resized 8 cells and moved 3, and
+# the router rerouted 192 nets (run 43)
 [[goal]]
 figure = "cells_added"
-max    = 40
+max    = 10
 
 [[goal]]
 figure = "cells_removed"
@@ -75,15 +76,15 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 40
+max    = 20
 
 [[goal]]
 figure = "cells_moved"
-max    = 40
+max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 300
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -81,7 +81,9 @@ if {![regexp {worst slack min (\S+)} $worst -> worst_slack]} {
     puts "hold: FAIL no hold slack reported"
     exit 1
 }
-puts "hold: $corner $SIGNOFF_MODE, worst hold slack $worst_slack ns on nominal parasitics"
+# HOLD_PARASITICS names the SPEF that was read (the hand-off SPEF by default)
+set parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? $::env(HOLD_PARASITICS) : "nominal parasitics"}]
+puts "hold: $corner $SIGNOFF_MODE, worst hold slack $worst_slack ns on $parasitics"
 
 if {$share > $limit} {
     puts "hold: FAIL $corner $SIGNOFF_MODE hold buffers over the limit"
