@@ -57,6 +57,10 @@ cmc_chip_ECO_FAST_LIBS := $(patsubst $(cmc_band_VIEWS)/%,$(cmc_band_ECO_HANDOFF)
 cmc_chip_ECO_TYP_LIBS  := $(patsubst $(cmc_band_VIEWS)/%,$(cmc_band_ECO_HANDOFF)/%,$(cmc_chip_TYP_LIBS))
 cmc_band_ECO_NEEDS :=
 cmc_chip_ECO_NEEDS := $(cmc_band_ECO_HANDOFF)/cmc_band_slow.lib $(cmc_band_ECO_HANDOFF)/cmc_band_fast.lib
+# What each level's ECO sign-off reads besides its ECO views: the 1.0 DEF
+# that [frozen] compares with, and the chip's sealed and filled GDS
+cmc_band_ECO_SIGNOFF_NEEDS := $(BUILD)/cmc_band/handoff/cmc_band.def
+cmc_chip_ECO_SIGNOFF_NEEDS := $(BUILD)/cmc_chip/handoff/cmc_chip.def cmc_chip-eco-gds
 # The chip's final report and GDS merge take the band's ECO abstract and GDS
 cmc_band_ECO_FLOW_VARS :=
 cmc_chip_ECO_FLOW_VARS := BAND_VIEWS=$(abspath $(cmc_band_ECO_HANDOFF))
@@ -173,6 +177,12 @@ $(foreach level,cmc_band cmc_chip,$(eval $(call eco_level,$(level))))
 $(cmc_band_ECO_HANDOFF)/cmc_band_slow.lib $(cmc_band_ECO_HANDOFF)/cmc_band_fast.lib:
 	$(MAKE) --no-print-directory cmc_band-eco-handoff
 
+# The 1.0 hand-off DEFs, which the ECO sign-off's [frozen] tables start from
+$(BUILD)/cmc_band/handoff/cmc_band.def:
+	$(MAKE) --no-print-directory cmc_band-handoff
+$(BUILD)/cmc_chip/handoff/cmc_chip.def:
+	$(MAKE) --no-print-directory cmc_chip-handoff
+
 # ----------------------------------------------------------------------------
 # The chip's sealed and filled GDS after the ECO
 # ----------------------------------------------------------------------------
@@ -181,7 +191,6 @@ CHIP_ECO_GDS_DIR    := $(BUILD)/cmc_chip/eco/gds
 CHIP_ECO_GDS_INPUTS  = $(cmc_chip_ECO_RESULTS)/6_final.odb $(cmc_chip_ECO_RESULTS)/6_final.def \
                        $(cmc_chip_ECO_RESULTS)/6_final.gds \
                        $(KIT_KLAYOUT)/tech/scripts/sealring.py scripts/chip_fill.py scripts/gds_dates.py
-cmc_chip_ECO_SIGNOFF_NEEDS := cmc_chip-eco-gds
 
 .PHONY: cmc_chip-eco-gds
 cmc_chip-eco-gds: cmc_chip-eco
@@ -249,8 +258,12 @@ ECO_BASE_DIGESTS := eco/release_1_0.md5
 eco-base-check: cmc_band-handoff cmc_chip-gds
 	@md5sum --check $(ECO_BASE_DIGESTS)
 
-# A digest that differs in one digit must fail
-eco-base-check-bad: eco-base-check
+# A digest that differs in one digit must fail, on the files that
+# eco-base-check has built (each must be there, or the check proves nothing)
+eco-base-check-bad:
+	@for file in $$(awk '{ print $$2 }' $(ECO_BASE_DIGESTS)); do \
+	  [ -f $$file ] || { echo "base check: $$file is not built; run eco-base-check first"; exit 1; }; \
+	done
 	@mkdir -p $(BUILD)/eco
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
 	  $(ECO_BASE_DIGESTS) > $(BUILD)/eco/release_1_0_bad.md5
