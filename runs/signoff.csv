@@ -13,6 +13,20 @@ cmc_band,setup_slack_ns,0.362922
 cmc_band,synth_cells,39742
 cmc_band,timed_endpoints,45056
 cmc_band,wire_length_um,2.29936e+06
+cmc_band_eco,bench_channel_update_cycles,8
+cmc_band_eco,cell_area_um2,852011
+cmc_band_eco,core_area_um2,2.091e+06
+cmc_band_eco,die_area_um2,2.12548e+06
+cmc_band_eco,excepted_endpoints,17171
+cmc_band_eco,exceptions,11
+cmc_band_eco,hold_slack_ns,0.016157
+cmc_band_eco,max_delays_ns,47.519
+cmc_band_eco,period_ns,7.519
+cmc_band_eco,power_mw,13.9445
+cmc_band_eco,setup_slack_ns,0.253896
+cmc_band_eco,synth_cells,39742
+cmc_band_eco,timed_endpoints,45056
+cmc_band_eco,wire_length_um,2.29951e+06
 cmc_chip,cell_area_um2,371117
 cmc_chip,core_area_um2,1.04082e+07
 cmc_chip,die_area_um2,1.56238e+07
@@ -27,3 +41,17 @@ cmc_chip,setup_slack_ns,0.052188
 cmc_chip,synth_cells,15910
 cmc_chip,timed_endpoints,19689
 cmc_chip,wire_length_um,1.82743e+06
+cmc_chip_eco,cell_area_um2,371166
+cmc_chip_eco,core_area_um2,1.04082e+07
+cmc_chip_eco,die_area_um2,1.56238e+07
+cmc_chip_eco,excepted_endpoints,13108
+cmc_chip_eco,exceptions,17
+cmc_chip_eco,hold_slack_ns,0.071224
+cmc_chip_eco,max_delays_ns,22.519
+cmc_chip_eco,multicycles,3
+cmc_chip_eco,period_ns,7.519
+cmc_chip_eco,power_mw,73.1836
+cmc_chip_eco,setup_slack_ns,0.141106
+cmc_chip_eco,synth_cells,15910
+cmc_chip_eco,timed_endpoints,19689
+cmc_chip_eco,wire_length_um,1.82846e+06

@@ -200,15 +200,15 @@ Input delay ``-min 0.1`` counts from the early clock arrival at the reference
 register that the constraints pick at the mean arrival; hold is checked
 against the late arrival at the capturing register.
 
-====================================  =============  =============  =============  =============
-Figure, ns                            0.1.3 nominal  0.1.3 sign-off 0.1.4 nominal  0.1.4 sign-off
-====================================  =============  =============  =============  =============
-reference register, early arrival     2.2821         2.3388         2.1582         2.2129
-data arrival at the register          2.5496         2.6141         2.4225         2.4850
-capture clock, late, with uncertainty 2.6040         2.6637         2.6710         2.7330
-hold time                             -0.2210        -0.2205        -0.2199        -0.2194
-slack                                 +0.1666        +0.1710        -0.0285        -0.0286
-====================================  =============  =============  =============  =============
+======================================  ==============  ==============  ==============  ==============
+Figure, ns                              0.1.3 nominal   0.1.3 sign-off  0.1.4 nominal   0.1.4 sign-off
+======================================  ==============  ==============  ==============  ==============
+reference register, early arrival       2.2821          2.3388          2.1582          2.2129
+data arrival at the register            2.5496          2.6141          2.4225          2.4850
+capture clock, late, with uncertainty   2.6040          2.6637          2.6710          2.7330
+hold time                               -0.2210         -0.2205         -0.2199         -0.2194
+slack                                   +0.1666         +0.1710         -0.0285         -0.0286
+======================================  ==============  ==============  ==============  ==============
 
 The parasitics move the slack by under 5 ps; the Liberty by 0.20 ns. With
 0.1.4's capacitance ranges, early and late clock arrivals lie further apart
