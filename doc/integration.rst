@@ -463,3 +463,29 @@ front-end fill (Activ and GatPoly) is left out, because the extraction
 rules hold no front-end layers, and chip wires near a band edge still
 never see band wires, as in the plain extraction. No fill-aware SPEF is
 handed off.
+
+13 Release 1.1
+==============
+
+Release 1.1 is a timing ECO on the routed layouts of release 1.0; the
+integrator's view changes as follows (Landfall-CMC release 1.1 notes).
+
+- Cell timing. Every timing reading of 1.1, sign-off included, uses the
+  kit's own standard-cell Liberty (revision 0.1.4 of the files under
+  ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``). Release 1.0's
+  sign-off read the layout flow platform's copies (revision 0.1.3), which
+  are up to 0.38 ns faster on the loop solver's paths. That difference,
+  not the flat timing, was the 0.30 ns of data delay left unexplained in
+  section 12. An integrator should time the chip with the kit's files.
+- Views. The band's LEF, Liberty views, netlist, SPEF and GDS are written
+  again from the ECO'd band; ports, pin shapes and order, the outline and
+  the clock tree are those of 1.0 (sign-off's ``[frozen]`` check), so the
+  figures of sections 1 to 10 stand.
+- Fill. Timed flat with the fill held at ground, the 1.1 chip keeps
+  +0.137 ns of setup at the slow corner in ``func`` (+0.270 ns without
+  fill) and +1.286 ns in ``scan_shift``; hold is at least +0.034 ns at
+  the fast corner with fill. The fill-aware check passes at both corners
+  and in both modes.
+- The figures of section 11 are from the 1.0 layout. ``make
+  cmc_chip-figures`` wrote them again on the 1.1 layouts in the release
+  run of 1.1; its output is committed as runs/integration_figures_1_1.txt.

@@ -458,9 +458,123 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 371,117 um2
      - closure.rst
+   * - 40
+     - a755390
+     - band, release layout, the kit's Liberty, ``--only slack,electrical`` (probe)
+     - PARTIAL, slack failed
+     - func -0.014
+     - -0.014
+     - -0.158
+     - 0
+     - .
+     - 851,805 um2
+     - timing_causes.rst
+   * - 41
+     - a755390
+     - chip, release layout, the kit's Liberty, ``--only slack,electrical`` (probe)
+     - PARTIAL, slack failed
+     - func -0.183
+     - -0.653
+     - +0.072
+     - 10
+     - .
+     - 371,117 um2
+     - timing_causes.rst
+   * - 42
+     - 3787ba5
+     - band, 1.1 ECO, whole sign-off, not recorded
+     - all passed but the record
+     - func +0.254
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 852,011 um2
+     - eco_1_1.rst
+   * - 43
+     - 3787ba5
+     - chip, 1.1 ECO, whole sign-off, not recorded
+     - all passed but levels and record (the band run it read was run 42)
+     - func +0.141
+     - 0
+     - +0.071
+     - 10
+     - 0
+     - 371,166 um2
+     - eco_1_1.rst
+   * - 44
+     - 5ebee3c
+     - chip, 1.1 GDS, the kit's extra DRC rules, ``--only drc`` (variant)
+     - extra-rules part stopped (out of memory), not completed
+     - .
+     - .
+     - .
+     - .
+     - 0 in the parts that ran
+     - .
+     - eco_1_1.rst
+   * - 45
+     - 9d14284
+     - band, 1.1 ECO, clean ``make signoff`` (recorded)
+     - SIGNOFF PASS
+     - func +0.254
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 852,011 um2
+     - eco_1_1.rst
+   * - 46
+     - 9d14284
+     - chip, 1.1 ECO, clean ``make signoff`` (recorded)
+     - SIGNOFF PASS
+     - func +0.141
+     - 0
+     - +0.071
+     - 10
+     - 0
+     - 371,166 um2
+     - eco_1_1.rst
+   * - 47
+     - 9d14284
+     - band, run 45's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.254
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 852,011 um2
+     - eco_1_1.rst
+   * - 48
+     - 9d14284
+     - chip, run 46's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.141
+     - 0
+     - +0.071
+     - 10
+     - 0
+     - 371,166 um2
+     - eco_1_1.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
 5 and 6 are shown in cmc_band_placed.png and cmc_chip_placed.png, the
 routed layouts of runs 35 (band) and 36 (chip), byte for byte those of
 run 30, in cmc_band_routed.png and cmc_chip_routed.png.
+
+Runs 40 and 41 time the release 1.0 layouts with the kit's Liberty named at
+every corner, in configuration variants that were not committed. Before
+run 44, the kit's extra rules were started once on the 1.0 chip GDS and
+stopped with two of its parts reported (0 markers in those two), after
+the machine's memory limit had already stopped another of its parts and to
+free memory for run 43; that run stands as a probe only. The routed layout of
+release 1.1 is shown in cmc_chip_routed_1_1.png.
+
+A first ``--release`` run of the chip, started while the last steps of the
+release's ``make signoff`` were still running, read no band Liberty view
+of the typical corner for most of its checks (SIGNOFF ERROR): a later step
+of that ``make signoff`` wrote the band's ECO views again, with the same
+bytes, while it read them. Run 48 is the ``--release`` run started after
+``make signoff`` had ended, on the same files.

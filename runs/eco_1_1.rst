@@ -104,7 +104,7 @@ chip hold, worst            +0.072 (run 41)     +0.071 (run 43)
 ==========================  ==================  ==================
 
 The project's checks on the 1.1 layouts (the same figures as in the
-release's recorded run, section 4):
+release's recorded run, section 5):
 
 ==============================================  ===================  ==================
 Figure                                          1.0                  1.1
