@@ -204,3 +204,161 @@ taken into the specification.
        after ``rst_n`` (section 3.1).
      - Chip run ``spi_frames`` (``rst_n`` released at every bit of a
        frame).
+
+3 Review of revision 1.2
+========================
+
+Revision 1.2 adds latched alarm pins. Its specification and plan were reviewed
+by working each case of the outcome table (Landfall-CMC ports, registers
+and formats, section 6.1) through the documents alone, cycle by cycle,
+against the reset rules, the SPI timing and the register rules. The
+review found the cases in the following table, and each fix stands in
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - ambiguity
+     - The update cycle and the decode cycle of a write were not tied to
+       anything at a port, so a bench at the pads could not place a clear
+       at an exact offset from the update.
+     - U is defined by ``pins_update`` and the clock gate's edge, and the
+       cases at exact cycles are verified at the ports of ``chip_regs``
+       and ``alarm_log`` (Landfall-CMC ports, registers and formats,
+       section 6.1).
+     - Unit testbench ``alarm_latch_tb``; chip run ``alarm_latch``
+       through the pins.
+   * - L2
+     - ambiguity
+     - U + 1 was read as the time at the pads, which the output budget of
+       two core cycles does not give.
+     - U + 1 refers to the alarm registers; the pads follow within the
+       output budget of the chip constraints.
+     - Sign-off timing of ``alarm*``; chip run ``alarm_latch``.
+   * - L3
+     - ambiguity
+     - A read of ``ALARM`` decoded in the update cycle had no outcome.
+     - A read returns the value held in its decode cycle, so a read in U
+       returns the pins before the update.
+     - Unit testbench ``alarm_latch_tb``.
+   * - L4
+     - ambiguity
+     - The rows for a clear and for ``alarm_latch`` written in U said
+       that a set pin is held, which contradicts the rule when an earlier
+       clear of that pin is pending.
+     - Both rows now hold a pin only when no earlier clear of it is
+       pending.
+     - Unit testbench ``alarm_latch_tb`` (clear before U and again in U).
+   * - L5
+     - error
+     - The statement that the chip behaves as in revision 1.1 with
+       ``alarm_latch`` at 0 was untrue between a 1 to 0 write and the
+       next update, when latched pins still hold.
+     - The statement holds after ``rst_n`` and from the first update made
+       with ``alarm_latch`` at 0 (section 14).
+     - Chip run ``alarm_latch``; the pin check of every chip run.
+   * - L6
+     - ambiguity
+     - The 0 to 1 row spoke of a clear written since, which left a clear
+       pending across 1 to 0 to 1 undecided.
+     - Only an update ends a pending clear, and writes of ``alarm_latch``
+       neither make nor end one.
+     - Unit testbench ``alarm_latch_tb``.
+   * - L7
+     - ambiguity
+     - Setting ``alarm_latch`` rewrites ``CONTROL[0]``, and the
+       evaluation depth was said to restart when ``CONTROL[0]`` is set.
+     - The depth restarts only when ``CONTROL[0]`` changes from 0 to 1
+       (section 5.1), which the 1.1 RTL already does.
+     - Chip run ``alarm_latch`` (``CONTROL`` written with the evaluation
+       running).
+   * - L8
+     - ambiguity
+     - ``CONTROL[0]`` cleared near the update had no outcome for that
+       update or for pending clears.
+     - A write decoded in U - 1 or U leaves the update at U; one decoded
+       in U - 2 or earlier stops the evaluation before it, and the pins
+       and pending clears hold.
+     - Unit testbench ``alarm_latch_tb``.
+   * - L9
+     - ambiguity
+     - The soft-reset row did not say what happens to the epoch whose
+       results from band b are cut off.
+     - That epoch ends by timeout and sets pin 3, which is then held; the
+       clock-activity hold acts the same.
+     - Chip run ``alarm_latch`` (soft reset during a held alarm).
+   * - L10
+     - error
+     - The row for an access after ``held`` falls said that the pins are
+       as before the reset, although updates go on during it.
+     - The pins and pending clears follow the updates made during the
+       reset.
+     - Chip run ``alarm_latch``.
+   * - L11
+     - ambiguity
+     - The first cycle after ``rst_n`` was not defined, and no run named
+       the ports at which it is tested.
+     - It is the first cycle in which the synchronized reset of
+       ``chip_regs`` is deasserted, tested at that module's ports.
+     - Unit testbench ``alarm_latch_tb``.
+   * - L12
+     - editorial
+     - The earliest SPI access was given as 48 SCK periods after arming,
+       but a read is issued at the 16th edge.
+     - Corrected to the 16th rising edge.
+     - Document only.
+   * - L13
+     - ambiguity
+     - The assertion that the pins change at most once per epoch does not
+       hold across an ``rst_n`` assertion or an epoch ended at the next
+       strobe.
+     - The rule is one change per update, and a reset assertion clears the
+       pins at once (Landfall-CMC ports, registers and formats, section
+       6.1).
+     - Chip bench assertion on ``alarm[3:0]``.
+   * - L14
+     - ambiguity
+     - A result set between software's read of ``ALARM`` and its clear
+       can be cleared at the next update without having been read.
+     - The race is stated, and the procedure that loses no alarm (clear
+       the bits read as 1, then read ``LOG_DATA``) is given.
+     - Document only; the log is unchanged from revision 1.1.
+   * - L15
+     - ambiguity
+     - Reserved bits of ``CONTROL`` and ``ALARM`` and the effect on 1.1
+       software writing ``CONTROL[1]`` were not stated.
+     - Reserved bits read 0 and writes to them change nothing; software
+       that wrote 1 to ``CONTROL[1]`` turns latching on.
+     - Unit testbench ``alarm_latch_tb`` (all-ones writes).
+   * - L16
+     - ambiguity
+     - Software had no way to tell revision 1.2 from 1.1.
+     - ``CHIP_ID`` is unchanged; software writes ``CONTROL[1]`` and reads
+       it back.
+     - Chip run ``alarm_latch`` (``CONTROL`` read back).
+   * - L17
+     - editorial
+     - The revision table left out the ``alarm_latch`` condition on
+       clears, and the read row said still set for a pin that may be 0.
+     - Both reworded.
+     - Document only.
+   * - L18
+     - error
+     - The revision table cited a section 8.4 on spare cells that did not
+       exist.
+     - Section 8.4 was added with the spare-cell plan.
+     - Document only.
+   * - L19
+     - ambiguity
+     - The bench table did not list the offsets, both switch directions
+       and several cases of the outcome table.
+     - The cases at exact cycles are listed for the unit testbench, and
+       the chip run's row names both directions.
+     - Unit testbench ``alarm_latch_tb``; chip run ``alarm_latch``.

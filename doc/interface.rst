@@ -298,7 +298,7 @@ The chip registers are listed in the following table.
 Addr     Name                  Acc   Reset       Content
 =======  ====================  ====  ==========  ==========================================================
 0x00     ``CHIP_ID``           ro    .           0x434D4301
-0x01     ``CONTROL``           rw    0           [0] evaluation enable
+0x01     ``CONTROL``           rw    0           [0] evaluation enable, [1] ``alarm_latch`` (section 6.1)
 0x02     ``EPOCH_PERIOD``      rw    132990      [23:0] epoch period in core cycles, at least 2048
 0x03     ``SOFT_RESET``        rw    0           [3:0] band soft resets, 1 holds the band
 0x04     ``STATUS``            ro/   0           [3:0] held, [8] access_error (w1c), [9] late_read (w1c),
@@ -310,7 +310,8 @@ Addr     Name                  Acc   Reset       Content
 0x09     ``XB_THRESHOLD``      rw    0xFFFF      [15:0] cross-band difference threshold, 2\ :sup:`-12` cycle
 0x0A     ``LOG_COUNT``         ro    0           [8:0] records held in the alarm log
 0x0B     ``LOG_DATA``          ro    0           oldest alarm record; the read removes it (0 when empty)
-0x0C     ``ALARM``             ro    0           [3:0] value of the alarm pins
+0x0C     ``ALARM``             ro/   0           [3:0] value of the alarm pins, a 1 written requests a
+                               w1c               clear of that pin (section 6.1)
 0x10+b   ``BAND_SCALE[b]``     rw    16384       [15:0] band b frequency ratio to L1, unsigned, 2\ :sup:`-14`
 0x20+k   ``SLOT_CONFIG[k]``    rw    0           slot k = 0 to 9: [3:0] bands that track it, [9:4] pairs tested
 =======  ====================  ====  ==========  ==========================================================
@@ -318,7 +319,9 @@ Addr     Name                  Acc   Reset       Content
 An address from 0x00 to 0x3F that the table does not list is refused like
 an address outside the map (read data 0, ``STATUS.access_error`` set, a
 write changes nothing). A write to a read-only register changes nothing
-and is not refused, except that ``STATUS`` clears the bits written as 1.
+and is not refused, except that ``STATUS`` clears the bits written as 1
+and ``ALARM`` requests a clear of the pins written as 1 while
+``CONTROL.alarm_latch`` is 1 (section 6.1).
 A write of 0 or of a value above 24 to ``CMC_DEPTH`` is stored as 1 or 24.
 A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. The pair bits of
 ``SLOT_CONFIG`` are, from bit 4 up, the band pairs (0,1), (0,2), (0,3),
@@ -354,3 +357,97 @@ Pin      Set for an epoch in which
 2        a code-minus-carrier change exceeded ``CMC_THRESHOLD``
 3        the evaluation was incomplete (timeout or phase test unavailable)
 =======  ==========================================================
+
+6.1 Latched alarm pins
+----------------------
+
+A station computer that polls the pins more slowly than the epoch can
+miss an alarm that is set for a single epoch. With
+``CONTROL.alarm_latch`` at 1, each pin is held once it is set, until
+software clears it. After ``rst_n``, and from the first update made with
+``alarm_latch`` at 0, the pins, ``ALARM`` and the log behave as in
+revision 1.1, and a write to ``ALARM`` changes nothing.
+
+The update cycle U is the ``core_clk`` cycle in which ``alarm_log`` takes
+an epoch's result for the pins. It is the cycle after the evaluation
+logic's edge that raised ``pins_update``, and that edge passes the clock
+gate only while ``CONTROL[0]`` is 1. The alarm registers hold the new
+value from U + 1, and the pads follow within the output budget of the
+chip constraints. A write takes effect in the cycle in which
+``chip_regs`` decodes it, and a register that it sets holds the new value
+from the next cycle. A read decoded in a cycle returns the value held in
+that cycle. At each update the pins are formed from the values held in
+cycle U, as follows.
+
+- With ``alarm_latch`` at 0, pin i is the epoch's result for pin i.
+- With ``alarm_latch`` at 1, pin i is set if the epoch's result sets it,
+  or if it was already set and no clear is pending for it.
+
+Writing 1 to bit i of ``ALARM`` while ``alarm_latch`` is 1 makes a clear
+of pin i pending. The clear takes effect at the next update, not at once,
+so the pins still change at most once per update. Every update ends the
+clears that were pending in its cycle, and a clear decoded in the update
+cycle itself is pending for the following update. Only an update ends a
+pending clear, and writes of ``alarm_latch`` neither make nor end one.
+Several clears of one pin before an update act as one. A clear of a pin
+that is not set is taken like any other, and the pin then follows the
+epoch's result. Bits [31:4] of ``ALARM`` and [31:2] of ``CONTROL`` read
+0, and writes to them change nothing. The alarm log and its records do not
+depend on ``alarm_latch``.
+
+The outcome in each case where a write can meet an update or a reset is
+given in the following table.
+
+================================================  =========================================================
+Case                                              Outcome
+================================================  =========================================================
+clear of pin i decoded in cycle U - 1             taken at U: from U + 1 pin i shows the epoch's result
+clear of pin i decoded in cycle U                 not taken at U, where pin i is held if it was set and no
+                                                  earlier clear of it is pending; taken at the next update
+clear decoded while ``alarm_latch`` is 0          ignored, nothing becomes pending, no ``access_error``
+``alarm_latch`` written 1 to 0 between updates    pins hold until the next update, which shows the epoch's
+                                                  result and ends the pending clears
+``alarm_latch`` written 1 to 0 in cycle U         the update at U holds set pins that have no pending
+                                                  clear; the next update shows its epoch's result
+``alarm_latch`` written 0 to 1 between updates    the next update holds each pin that the last update set,
+                                                  unless a clear is pending for it
+``alarm_latch`` written 0 to 1 in cycle U         the update at U shows the epoch's result; holding starts
+                                                  at the next update
+``ALARM`` read while a clear is pending           [3:0] the pins as held; the pending clear is not shown
+``ALARM`` read decoded in cycle U                 the pins held in U, before the update
+``CONTROL`` read                                  [1] ``alarm_latch``, [0] evaluation enable
+``CONTROL[0]`` cleared by a write decoded in U -  the update at U is made, since the edge that raised
+1 or U                                            ``pins_update`` had passed; pending clears end there
+``CONTROL[0]`` cleared in U - 2 or earlier        the evaluation stops before the update, so the pins and
+                                                  pending clears hold until the evaluation runs again
+``rst_n`` during a held alarm                     pins, ``alarm_latch`` and pending clears are cleared at
+                                                  once
+``SOFT_RESET[b]`` or the clock-activity hold      pins, ``alarm_latch`` and pending clears are not reset and
+during a held alarm                               follow the updates made during the reset; an epoch whose
+                                                  band b results were cut off ends by timeout and sets pin
+                                                  3, which is then held
+access in the first cycle after the reset of      as in any other cycle: ``alarm_latch`` is 0, so a write
+``chip_regs`` is released                         to ``ALARM`` changes nothing, and a write to ``CONTROL``
+                                                  takes effect
+access in the first cycle after ``held`` of band  as in any other cycle, since the chip registers are not
+b falls                                           held
+================================================  =========================================================
+
+The first cycle after the reset is the first ``core_clk`` cycle in which
+the synchronized reset of ``chip_regs`` is deasserted. Through the SPI port
+no access can be decoded in the first cycles after ``rst_n`` is released,
+because the SPI logic is armed only once ``spi_cs_n`` has been seen high
+(Landfall-CMC specification, section 3.1), and a read is issued only at
+the 16th rising edge of its frame. U is not visible at the pins when no
+pin changes. The cases at exact cycles are therefore verified by a unit
+testbench at the ports of ``chip_regs`` and ``alarm_log``, and the chip
+testbench checks the same rules through the pins and the SPI port.
+
+A result that an update sets between a read of ``ALARM`` and the clear
+that software writes for it can be cleared at the next update without
+having been read from ``ALARM``. Its record is always in the alarm log, so
+software that clears the bits it read as 1 and then reads ``LOG_DATA``
+loses no alarm. Software detects revision 1.2 by writing 1 to
+``CONTROL[1]`` and reading it back, since revision 1.1 reads 0 there.
+Software written for revision 1.1 that writes 1 to ``CONTROL[1]`` turns on
+the latching.

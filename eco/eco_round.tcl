@@ -133,12 +133,15 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# Registers, latches, clock gates and the tree's cells keep place and size
+# Registers, latches, clock gates and the tree's cells keep place and size.
+# With ECO_KEEP_PLACEMENT set, every placed cell keeps its place and size,
+# so that only the cells that the round adds are placed.
+set keep_all [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
 set held {}
 set touch_freed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match *dfrbp* $master] || [string match *dllrq* $master]
+    if {$keep_all || [string match *dfrbp* $master] || [string match *dllrq* $master]
         || [string match *lgcp* $master] || [string match clkbuf_* [$inst getName]]
         || [string match clkload* [$inst getName]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
