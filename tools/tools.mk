@@ -157,6 +157,10 @@ SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
 BAND_NETLIST := $(call routed_views,cmc_band)/cmc_band.v
 CHIP_NETLIST := $(call routed_views,cmc_chip)/cmc_chip.v
 
+# The chip's RTL of the routed release: release 1.2 runs the patched sources
+FOUR_STATE_RTL = $(if $(filter rel12,$(ROUTED)),$($(REL12_CHIP)_RTL),$(cmc_chip_RTL))
+FOUR_STATE_INCLUDE = $(if $(filter rel12,$(ROUTED)),$(REL12_SRC)/rtl,rtl)
+
 # Four states from X, with the cells' specify blocks off
 SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1
 
@@ -231,26 +235,26 @@ scan-shift-bad-falling: $(BAND_NETLIST)
 
 # $(1) design files, $(2) plusargs, $(3) log: passes on exit 0 and the summary line
 define FOUR_STATE_SIM
-$(SIM_CHECK_RUN) -Irtl -Itb --timescale 1ps/1ps tb/four_state_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
+$(SIM_CHECK_RUN) -I$(FOUR_STATE_INCLUDE) -Itb --timescale 1ps/1ps tb/four_state_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
   --top four_state_tb $(2) > $(3) 2>&1; status=$$?; \
   grep -E "four-state:" $(3) || tail -20 $(3); \
   [ $$status -eq 0 ] && grep -q "^four-state: .* PASS" $(3)
 endef
 
 # The chip's RTL with the kit's SRAM models, then the routed netlists
-four-state: $(BAND_NETLIST) $(CHIP_NETLIST)
+four-state: $(BAND_NETLIST) $(CHIP_NETLIST) $(if $(filter rel12,$(ROUTED)),rel12-sources)
 	@mkdir -p $(SIM_CHECKS)
-	@[ -n "$(cmc_chip_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
+	@[ -n "$(FOUR_STATE_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
 	@echo "chip RTL:"
-	@$(call FOUR_STATE_SIM,$(cmc_chip_RTL),,$(SIM_CHECKS)/four_state_rtl.log)
+	@$(call FOUR_STATE_SIM,$(FOUR_STATE_RTL),,$(SIM_CHECKS)/four_state_rtl.log)
 	@echo "routed netlists:"
 	@$(call FOUR_STATE_SIM,$(CHIP_NETLIST) $(BAND_NETLIST),,$(SIM_CHECKS)/four_state_gate.log)
 
 # An alarm pin forced unknown after reset must fail both runs
-four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST)
+four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST) $(if $(filter rel12,$(ROUTED)),rel12-sources)
 	@mkdir -p $(SIM_CHECKS)
-	@[ -n "$(cmc_chip_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
-	@if $(call FOUR_STATE_SIM,$(cmc_chip_RTL),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_rtl_bad.log); then \
+	@[ -n "$(FOUR_STATE_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
+	@if $(call FOUR_STATE_SIM,$(FOUR_STATE_RTL),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_rtl_bad.log); then \
 	  echo "four-state: the RTL run passed an unknown alarm pin"; exit 1; fi
 	@if $(call FOUR_STATE_SIM,$(CHIP_NETLIST) $(BAND_NETLIST),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_gate_bad.log); then \
 	  echo "four-state: the netlist run passed an unknown alarm pin"; exit 1; fi
