@@ -42,10 +42,17 @@ all:
 # Routed layouts that the project's checks and the hand-off read
 # ----------------------------------------------------------------------------
 
+# rel12: release 1.2, the ECOs of eco/release_1_2.mk on the 1.1 databases;
 # eco: release 1.1, the timing ECO of eco/eco.mk on the 1.0 databases; base:
 # release 1.0's databases as the layout flow builds them
-ROUTED ?= eco
-ifeq ($(ROUTED),eco)
+ROUTED ?= rel12
+ifeq ($(ROUTED),rel12)
+ROUTED_DIR     := rel12/handoff
+ROUTED_VARIANT := rel12
+ROUTED_GDS_DIR := $(BUILD)/cmc_chip/rel12/gds
+ROUTED_SUFFIX  := _1_2
+ROUTED_TARGET  := rel12-handoff
+else ifeq ($(ROUTED),eco)
 ROUTED_DIR     := eco/handoff
 ROUTED_VARIANT := eco
 ROUTED_GDS_DIR := $(BUILD)/cmc_chip/eco/gds
@@ -58,7 +65,7 @@ ROUTED_GDS_DIR := $(BUILD)/cmc_chip/gds
 ROUTED_SUFFIX  :=
 ROUTED_TARGET  := handoff
 else
-$(error ROUTED is eco or base)
+$(error ROUTED is rel12, eco or base)
 endif
 # $(1) level: its routed views, databases and sign-off report
 routed_views   = $(BUILD)/$(1)/$(ROUTED_DIR)
@@ -364,7 +371,20 @@ ci:
 # then the project's own checks, each with its failing bad input. The flat
 # timing with the fill held at ground misses slow setup and fails here, as a
 # listed miss
-ifeq ($(ROUTED),eco)
+ifeq ($(ROUTED),rel12)
+# Release 1.2: releases 1.0 and 1.1 rebuilt to their own digests, the ECOs of
+# release 1.2 on them, their sign-off at both levels and the project's checks
+# on the 1.2 layouts
+SIGNOFF_STEPS := eco-base-check eco-base-check-bad rel11-check rel11-check-bad \
+                 cmc_band-rel12-signoff cmc_chip-rel12-signoff \
+                 cmc_band-rel12-equiv-routed \
+                 cmc_band-rel12-check-routed cmc_band-check-bad cmc_chip-rel12-check-routed cmc_chip-check-bad \
+                 scan-shift scan-shift-bad four-state four-state-bad \
+                 cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
+                 cmc_band-rel12-hold-bad cmc_chip-rel12-hold-bad cmc_band-view-check cmc_band-view-check-bad \
+                 cmc_chip-figures cmc_chip-figures-bad cmc_chip-fill-timing cmc_chip-fill-timing-bad \
+                 hold-report
+else ifeq ($(ROUTED),eco)
 # Release 1.1: release 1.0 rebuilt to its own digests, the ECO on it, the
 # ECO's sign-off at both levels and the project's checks on the ECO'd layouts
 SIGNOFF_STEPS := eco-base-check eco-base-check-bad cmc_band-eco-signoff cmc_chip-eco-signoff \

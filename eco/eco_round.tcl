@@ -134,14 +134,24 @@ foreach inst [$block getInsts] {
 }
 
 # Registers, latches, clock gates and the tree's cells keep place and size.
-# With ECO_KEEP_PLACEMENT set, every placed cell keeps its place and size,
-# so that only the cells that the round adds are placed.
+# With ECO_KEEP_PLACEMENT set, every placed cell keeps its place and size
+# but those that ECO_FREE_CELLS names (patterns), so that only those and the
+# cells that the round adds are placed and sized.
 set keep_all [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
+set free_patterns [expr {[info exists ::env(ECO_FREE_CELLS)] ? $::env(ECO_FREE_CELLS) : {}}]
+proc eco_free {name} {
+    foreach pattern $::free_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set held {}
 set touch_freed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$keep_all || [string match *dfrbp* $master] || [string match *dllrq* $master]
+    if {($keep_all && ![eco_free [$inst getName]]) || [string match *dfrbp* $master] || [string match *dllrq* $master]
         || [string match *lgcp* $master] || [string match clkbuf_* [$inst getName]]
         || [string match clkload* [$inst getName]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {

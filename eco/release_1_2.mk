@@ -95,11 +95,17 @@ cmc_chip_REL12_SIGNOFF_NEEDS := $(BUILD)/cmc_chip/eco/handoff/cmc_chip.def cmc_c
 # The new registers join the scan chain behind this one, on their clock leaf
 REL12_SCAN_AFTER := u_alarm_log.alarm[0]$$_DFFE_PP0P_
 
-# Timing rounds after the change, each corner:mode:setup margin:hold margin.
-# Every start cell keeps its place and size in them, so they only add hold
-# cells; the band's spares change no timed path, and it has none.
+# Timing rounds after the change, each corner:mode:setup margin:hold margin,
+# in the order of the 1.1 rounds. Every start cell keeps its place and size
+# in them, and only the new cells (REL12_FREE) and the cells that a round
+# adds are placed and sized. The copied cones come unsized from synthesis,
+# and their longest path missed slow setup by 2.5 ns before the first round.
+# The band's spares change no timed path, and it has no rounds.
 cmc_band_REL12_ROUNDS :=
-cmc_chip_REL12_ROUNDS := slow:scan_shift:none:0.03 slow:func:none:0.03 fast:func:none:0.02 fast:scan_shift:none:0.02
+cmc_chip_REL12_ROUNDS := slow:scan_shift:none:0.03 slow:func:0.10:0.03 fast:func:none:0.02 fast:scan_shift:none:0.02 \
+                         slow:func:0.10:none
+cmc_band_REL12_FREE :=
+cmc_chip_REL12_FREE := eco12_*
 
 # $(1) level, $(2) corner: the Liberty files of that corner
 rel12_libs = $(if $(filter slow,$(2)),$(STDCELL_SLOW_LIB) $($(1)_REL12_SLOW_LIBS),$(STDCELL_FAST_LIB) $($(1)_REL12_FAST_LIBS))
@@ -117,7 +123,7 @@ ECO_IN=$(2) ECO_OUT=$(3) ECO_CORNER=$(word 1,$(subst :, ,$(4))) ECO_MODE=$(word 
 ECO_SETUP_MARGIN=$(word 3,$(subst :, ,$(4))) ECO_HOLD_MARGIN=$(word 4,$(subst :, ,$(4))) \
 ECO_LIBS="$(call rel12_libs,$(1),$(word 1,$(subst :, ,$(4))))" ECO_SDC=$(abspath $($(1)_SDC)) \
 ECO_CAP_SCALE=$(ECO_CAP_SCALE_$(word 1,$(subst :, ,$(4)))) ECO_CUT_RESISTANCE="$(ECO_CUT_RESISTANCE)" \
-$(call REL12_ROUTING,$(1)) ECO_DONT_USE="$(ECO_DONT_USE)" ECO_KEEP_PLACEMENT=1 \
+$(call REL12_ROUTING,$(1)) ECO_DONT_USE="$(ECO_DONT_USE)" ECO_KEEP_PLACEMENT=1 ECO_FREE_CELLS='$($(1)_REL12_FREE)' \
 ECO_REPORT=$(5).txt ECO_DRC=$(5).drc ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
 $(call PNR_RUN,eco/eco_round.tcl,$(5).log)
 endef
@@ -134,7 +140,7 @@ $(1)-rel12: $(1)-eco $$($(1)_REL12_NEEDS)
 	@{ md5sum $$($(1)_ECO_RESULTS)/6_final.odb $$($(1)_ECO_RESULTS)/6_final.sdc $$($(1)_SDC) \
 	    eco/spare_cells.tcl eco/eco_round.tcl tools/eco_repair.tcl $$($(1)_REL12_INPUTS) $$($(1)_REL12_NEEDS:rel12-cones=) \
 	    $$(call rel12_libs,$(1),slow) $$(call rel12_libs,$(1),fast); \
-	   echo "rounds $$($(1)_REL12_ROUNDS) threads $(THREADS) scan $(REL12_SCAN_AFTER)"; \
+	   echo "rounds $$($(1)_REL12_ROUNDS) free $$($(1)_REL12_FREE) threads $(THREADS) scan $(REL12_SCAN_AFTER)"; \
 	   echo "cuts $(ECO_CUT_RESISTANCE) scale $(ECO_CAP_SCALE_slow) $(ECO_CAP_SCALE_fast)"; \
 	   echo "layers $$($(1)_ECO_LAYERS) $$($(1)_ECO_ADJUSTMENTS) $$($(1)_ECO_MARKER_LAYERS)"; \
 	   echo "cells $(ECO_FILL_CELLS) $(ECO_DONT_USE) $$($(1)_REL12_FLOW_VARS)"; } > $$($(1)_REL12_DIR)/inputs.new
@@ -289,3 +295,36 @@ cmc_chip-rel12-gds: cmc_chip-rel12
 	python3 scripts/gds_dates.py $(abspath $(CHIP_REL12_GDS_DIR))/filled.gds $(abspath $(CHIP_REL12_GDS_DIR))/cmc_chip.gds \
 	  && mv $(CHIP_REL12_GDS_DIR)/inputs.new $(CHIP_REL12_GDS_DIR)/inputs.md5
 	@ls -l $(CHIP_REL12_GDS_DIR)/cmc_chip.gds
+
+# ----------------------------------------------------------------------------
+# Checks of the 1.2 layouts that release 1.0 ran on its own
+# ----------------------------------------------------------------------------
+
+.PHONY: cmc_band-rel12-check-routed cmc_chip-rel12-check-routed cmc_band-rel12-equiv-routed
+.PHONY: cmc_band-rel12-hold-bad cmc_chip-rel12-hold-bad cmc_band-rel12-picture cmc_chip-rel12-picture
+
+# The floorplan targets held to the 1.2 routed layout
+cmc_band-rel12-check-routed cmc_chip-rel12-check-routed: %-rel12-check-routed: %-rel12-handoff
+	@mkdir -p $(BUILD)/$*/def && cp $($*_REL12_HANDOFF)/$*.def $(BUILD)/$*/def/routed_rel12.def
+	$(call FLOORPLAN_CHECK,$*,routed_rel12)
+
+# Equivalence of the band's 1.2 routed netlist with the RTL
+cmc_band-rel12-equiv-routed: cmc_band-rel12-handoff
+	@$(call EQUIV_CHECK,cmc_band,6_final,equiv_routed_rel12,$(cmc_band_REL12_RESULTS))
+
+# The hold-buffer check must fail when the limit is below the level's own share
+cmc_band-rel12-hold-bad cmc_chip-rel12-hold-bad: %-rel12-hold-bad: %-rel12-handoff
+	@if HOLD_LIBS="$(call rel12_libs,$*,slow)" HOLD_CORNER=slow HOLD_MODE=func \
+	  HOLD_LIMIT_PCT=0.01 HOLD_ODB=$($*_REL12_RESULTS)/6_final.odb HOLD_SPEF=$($*_REL12_HANDOFF)/$*.spef \
+	  HOLD_SDC=$($*_SDC) HOLD_PATTERN='hold*' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit flow/scripts/hold_buffers.tcl \
+	  > $($*_REL12_DIR)/hold_bad.log 2>&1; then \
+	  echo "hold-buffer check passed a share over its limit"; exit 1; fi
+	@grep "^hold:" $($*_REL12_DIR)/hold_bad.log
+
+# Pictures of the 1.2 routed layouts
+cmc_band-rel12-picture cmc_chip-rel12-picture: %-rel12-picture: %-rel12-handoff
+	PICTURE_DEF=$($*_REL12_HANDOFF)/$*.def PICTURE_PNG=$($*_REL12_DIR)/routed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(patsubst $(cmc_band_VIEWS)/%,$(cmc_band_REL12_HANDOFF)/%,$($*_LEFS))" \
+	PICTURE_SIZE=800 openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $($*_REL12_DIR)/routed_picture.log 2>&1 || { tail -20 $($*_REL12_DIR)/routed_picture.log; exit 1; }

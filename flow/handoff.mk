@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # The routed views are those of the layouts that ROUTED names (Makefile).
 cmc_band_HANDOFF_GDS   := $(call routed_views,cmc_band)/cmc_band.gds
 cmc_chip_HANDOFF_GDS   := $(ROUTED_GDS_DIR)/cmc_chip.gds
-cmc_chip_HANDOFF_NEEDS := $(if $(filter eco,$(ROUTED)),cmc_chip-eco-gds,cmc_chip-gds)
+cmc_chip_HANDOFF_NEEDS := $(if $(filter rel12,$(ROUTED)),cmc_chip-rel12-gds,$(if $(filter eco,$(ROUTED)),cmc_chip-eco-gds,cmc_chip-gds))
 
 # $(1) level, $(2) corner in capitals: the Liberty files of the routed level's
 # macros and partitions at that corner
-routed_libs = $(if $(filter eco,$(ROUTED)),$($(1)_ECO_$(2)_LIBS),$($(1)_$(2)_LIBS))
+routed_libs = $(if $(filter rel12,$(ROUTED)),$($(1)_REL12_$(2)_LIBS),$(if $(filter eco,$(ROUTED)),$($(1)_ECO_$(2)_LIBS),$($(1)_$(2)_LIBS)))
 
 # The chip's sign-off judges the band's views too
 cmc_band_HANDOFF_READERS := cmc_chip
