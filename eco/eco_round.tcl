@@ -204,6 +204,42 @@ set hold_margin [eco_env ECO_HOLD_MARGIN]
 if {$hold_margin ne "none"} {
     eco_repair_hold $hold_margin
 }
+
+# With ECO_REPAIR_DESIGN set, the nets that break a slew, load or fanout
+# limit in this session are buffered, and every other net keeps its wires:
+# the router's repair_design also buffers nets into and over blocks against
+# coupling, which no limit asks for (4,463 buffers in a trial round). The
+# nets on pad pins are left out, since sign-off holds the board-facing pads
+# to their delay tables rather than to the Liberty limits.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set repaired [dict create]
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL"} continue
+        set on_pad 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad]} {
+                set on_pad 1
+            }
+        }
+        if {!$on_pad} {
+            dict set repaired [$net getName] $net
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repaired [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend touch_freed $net
+    }
+    eco_note "nets over a slew, load or fanout limit, repaired: [lsort [dict keys $repaired]]"
+    if {[dict size $repaired]} {
+        repair_design -verbose
+    }
+}
 detailed_placement
 check_placement -verbose
 foreach inst $held {

@@ -100,10 +100,13 @@ REL12_SCAN_AFTER := u_alarm_log.alarm[0]$$_DFFE_PP0P_
 # in them, and only the new cells (REL12_FREE) and the cells that a round
 # adds are placed and sized. The copied cones come unsized from synthesis,
 # and their longest path missed slow setup by 2.5 ns before the first round.
-# The band's spares change no timed path, and it has no rounds.
+# A round marked design also buffers the nets over a slew or load limit: the
+# global router reroutes nets around the congestion that the new nets make,
+# and three of them came out 1.5 to 3 times longer. The band's spares change
+# no timed path, and it has no rounds.
 cmc_band_REL12_ROUNDS :=
-cmc_chip_REL12_ROUNDS := slow:scan_shift:none:0.03 slow:func:0.10:0.03 fast:func:none:0.02 fast:scan_shift:none:0.02 \
-                         slow:func:0.10:none
+cmc_chip_REL12_ROUNDS := slow:scan_shift:none:0.03 slow:func:0.10:0.03 slow:func:none:none:design \
+                         fast:func:none:0.02 fast:scan_shift:none:0.02 slow:func:0.10:none
 cmc_band_REL12_FREE :=
 cmc_chip_REL12_FREE := eco12_*
 
@@ -121,6 +124,7 @@ endef
 define REL12_ROUND
 ECO_IN=$(2) ECO_OUT=$(3) ECO_CORNER=$(word 1,$(subst :, ,$(4))) ECO_MODE=$(word 2,$(subst :, ,$(4))) \
 ECO_SETUP_MARGIN=$(word 3,$(subst :, ,$(4))) ECO_HOLD_MARGIN=$(word 4,$(subst :, ,$(4))) \
+ECO_REPAIR_DESIGN=$(if $(filter design,$(word 5,$(subst :, ,$(4)))),1,0) \
 ECO_LIBS="$(call rel12_libs,$(1),$(word 1,$(subst :, ,$(4))))" ECO_SDC=$(abspath $($(1)_SDC)) \
 ECO_CAP_SCALE=$(ECO_CAP_SCALE_$(word 1,$(subst :, ,$(4)))) ECO_CUT_RESISTANCE="$(ECO_CUT_RESISTANCE)" \
 $(call REL12_ROUTING,$(1)) ECO_DONT_USE="$(ECO_DONT_USE)" ECO_KEEP_PLACEMENT=1 ECO_FREE_CELLS='$($(1)_REL12_FREE)' \
@@ -328,3 +332,18 @@ cmc_band-rel12-picture cmc_chip-rel12-picture: %-rel12-picture: %-rel12-handoff
 	PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(patsubst $(cmc_band_VIEWS)/%,$(cmc_band_REL12_HANDOFF)/%,$($*_LEFS))" \
 	PICTURE_SIZE=800 openroad -no_init -exit flow/scripts/picture.tcl \
 	  > $($*_REL12_DIR)/routed_picture.log 2>&1 || { tail -20 $($*_REL12_DIR)/routed_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# The chip's bench checks run on the patched sources, in place of those on
+# the 1.0 sources, which releases 1.0 and 1.1 signed off and which do not
+# change. Its netlist simulations take the band's 1.2 routed netlist, so CI
+# builds the band's 1.2 views.
+.PHONY: rel12-bench
+rel12-bench: rel12-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
+	signoff run signoff/cmc_chip_1_2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/cmc_chip_1_2.bench
+
+CI_TARGETS := $(filter-out cmc_chip-bench,$(CI_TARGETS)) rel12-bench

@@ -57,24 +57,24 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 
 # The new logic and the spine's spare cells are placed into free sites of
-# the 1.1 layout, and every other cell of that layout keeps its place. The
-# exceptions are the copied cones and their buffers (eco12_*), the five new
-# registers, the spares (spare_*), and the 41 cells of the 1.1 cones of the
-# changed register pins, which drive nothing once those pins take the new
-# cones and are removed. The logic changes by design, and the clock tree
-# gains the five new registers on a leaf of the alarm registers.
+# the 1.1 layout, and every cell of that layout keeps its place. The copied
+# cones and their buffers (eco12_*), the five new registers and the spares
+# (spare_*) are added cells, which this check does not count as changes.
+# The exceptions are the 41 cells of the 1.1 cones of the changed register
+# pins, which drive nothing once those pins take the new cones and are
+# removed. The logic changes by design, and the clock tree gains the five
+# new registers on a leaf of the alarm registers.
 [frozen]
 start  = "build/cmc_chip/eco/handoff/cmc_chip.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco12_*", "spare_*", "u_alarm_log.clear_pending*", "u_chip_regs.alarm_latch*", "_15955_", "_19122_",
-          "_19124_", "_19125_", "_19130_", "_19133_", "_19134_", "_19138_",
+except = ["_15955_", "_19122_", "_19124_", "_19125_", "_19130_", "_19133_", "_19134_", "_19138_",
           "_19142_", "_19146_", "_19149_", "_19150_", "_19153_", "_19158_",
           "_19161_", "_19162_", "_19163_", "_19164_", "_19172_", "_19175_",
           "_19179_", "_19180_", "_19181_", "_19182_", "_19946_", "_19947_",
           "_19948_", "_19949_", "_19950_", "_19951_", "_19952_", "_19953_",
           "_19954_", "_19955_", "hold6857", "hold6860", "hold6865", "hold6866",
           "rebuffer2309", "rebuffer788", "rebuffer861"]
-reason = "release 1.2 is a functional ECO with spare cells on the routed chip of release 1.1: the copied cones (eco12_*), the new registers and the spares (spare_*) are new cells, and the 1.1 cones of the changed register pins are removed"
+reason = "release 1.2 is a functional ECO with spare cells on the routed chip of release 1.1; the listed cells are the 1.1 cones of the changed register pins, removed because they drive nothing once those pins take the new cones"
 
 # GOALS
 
