@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -331,14 +332,20 @@ def trace_chain(library, top, in_port, out_port, clock_port, mode_port, members)
             "races": races}
 
 
-def count_flops(library, module, context_path=()):
+def count_flops(library, module, spares=(), context_path=()):
+    """Every flip-flop's path, and those of the flip-flops that spares names."""
     paths = set()
+    spare_paths = set()
     for index, (cell, name, pins) in enumerate(module.instances):
         if cell in library and library[cell].instances:
-            paths |= count_flops(library, library[cell], context_path + (index,))
+            inner, inner_spares = count_flops(library, library[cell], spares, context_path + (index,))
+            paths |= inner
+            spare_paths |= inner_spares
         elif SCAN_FLOP.match(cell) or re.match(r"sg13g2_df\w+$", cell):
             paths.add(context_path + (index,))
-    return paths
+            if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in spares):
+                spare_paths.add(context_path + (index,))
+    return paths, spare_paths
 
 
 # ----------------------------------------------------------------------------
@@ -354,6 +361,7 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--mode", default="test_mode")
     parser.add_argument("--args", required=True, help="plusargs file for the bench")
+    parser.add_argument("--spare", action="append", default=[], help="names of spare flip-flops, which stay off the chains")
     args = parser.parse_args()
 
     cells = {}
@@ -395,7 +403,12 @@ def main():
             print("chain %d: lockup latch %s" % (chain, race))
             status = 1
 
-    outside = len(count_flops(library, top) - members)
+    # Spare flip-flops have their clock tied low and join a chain only when a
+    # change takes them into use
+    flops, spares = count_flops(library, top, args.spare)
+    outside = len(flops - members - spares)
+    if args.spare:
+        print("spare flip-flops outside the chains: %d (%s)" % (len(spares - members), " ".join(args.spare)))
     print("flip-flops outside the chains: %d" % outside)
     if outside or len(results) != args.chains:
         return 1
