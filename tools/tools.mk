@@ -174,7 +174,7 @@ SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --se
 # lengths and polarities traced from the netlist into $(4)_chains.f
 define SCAN_TRACE
 rm -f $(SIM_CHECKS)/$(4)_chains.f; \
-python3 scripts/scan_chains.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+python3 scripts/scan_chains.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) --spare 'spare_*' \
   $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--cells $(model)) \
   --args $(SIM_CHECKS)/$(4)_chains.f > $(SIM_CHECKS)/$(4)_trace.txt 2>&1; \
   status=$$?; sed 's/^/$(4) trace: /' $(SIM_CHECKS)/$(4)_trace.txt; [ $$status -eq 0 ]
