@@ -30,7 +30,7 @@ source $::env(CHECK_TARGETS)
 set known_keys {
     utilization tolerance allowance_variable macros macro_halo halo_variable
     partitions ring_channel channels channel_max centre_pins srams sram_gap
-    pins pin_layers routed_pin_layers pin_depth max_routing_layer chains no_chain_end
+    pins pin_layers routed_pin_layers pin_depth max_routing_layer chains no_chain_end spares
 }
 foreach key [dict keys $targets] {
     if {$key ni $known_keys} {
@@ -556,12 +556,21 @@ proc chain_next {start} {
     return ""
 }
 
+# Spare flip-flops stay off the chains until a change takes them into use
+set spare_patterns [expr {[dict exists $targets spares] ? [dict get $targets spares] : {}}]
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} {
         incr scan_flops
+        foreach pattern $spare_patterns {
+            if {[string match $pattern [$inst getName]]} {
+                incr spare_flops
+                break
+            }
+        }
     } elseif {[string match sg13g2_df* $name]} {
         incr plain_flops
     }
@@ -640,7 +649,8 @@ foreach chain [dict get $targets chains] {
             "$in_name -> $end, $through_text, $length flip-flops and $latches lockup latches of this level[expr {$inverted ? ", inverted" : ""}]"
     }
 }
-check chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flip-flops on the chains"
+check chain_cover [expr {$chained == $scan_flops - $spare_flops}] \
+    "$chained of [expr {$scan_flops - $spare_flops}] scan flip-flops on the chains, $spare_flops spares off them"
 
 if {$failed} {
     puts "check: FAIL"

@@ -22,4 +22,5 @@ set targets {
         {scan_in[1] scan_out[1]}
     }
     no_chain_end {*sync_stage1*}
+    spares       {spare_*}
 }

@@ -51,4 +51,5 @@ set targets {
         {scan_in[7] scan_out[7] u_band3 scan_in[1] scan_out[1]}
     }
     no_chain_end {*sync_stage1*}
+    spares       {spare_*}
 }
