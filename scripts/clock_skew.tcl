@@ -33,11 +33,23 @@ foreach pin [all_registers -fall_clock [all_clocks] -clock_pins] {
     set falling([get_full_name $pin]) 1
 }
 
+# Spare flip-flops have their clock pins tied low (specification, section
+# 8.4), so they are counted apart and must be reached by no clock
 set unclocked 0
 set multiple  0
+set spares    0
 foreach pin $sinks {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
+    if {[string match spare_* $name] || [string match */spare_* $name]} {
+        if {[llength $clocks] == 0} {
+            incr spares
+        } else {
+            incr multiple
+            puts "clock: $corner $SIGNOFF_MODE spare reached by a clock: $name"
+        }
+        continue
+    }
     if {[llength $clocks] == 0} {
         incr unclocked
         puts "clock: $corner $SIGNOFF_MODE sink reached by no clock: $name"
@@ -57,7 +69,7 @@ foreach pin $sinks {
         }
     }
 }
-puts "clock: $corner $SIGNOFF_MODE sinks [array size clock_of], reached by no clock $unclocked, by several $multiple"
+puts "clock: $corner $SIGNOFF_MODE sinks [array size clock_of], reached by no clock $unclocked, by several $multiple, spares with tied clocks $spares"
 if {$unclocked > 0 || $multiple > 0} {
     set failed 1
 }

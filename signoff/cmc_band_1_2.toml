@@ -51,7 +51,28 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "place
 except = ["spare_*"]
 reason = "release 1.2 adds spare cells to the routed band of release 1.1, and nothing else; the spares are added cells, named spare_*, on their own tie nets"
 
-# GOALS
+# The ECO's size: the spare-cell stage of eco/release_1_2.mk added 855
+# cells and moved, resized and removed none, and the router rerouted 456
+# nets beside the tie nets
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 500
 
 # ----------------------------------------------------------------------------
 # Modes
