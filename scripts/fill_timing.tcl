@@ -43,8 +43,10 @@ foreach {side min_max} {setup max hold min} {
         puts "fill: FAIL $label $corner $SIGNOFF_MODE $side no path found"
         exit 1
     }
+    # The worst slack is printed to three digits, which the report may round
+    # or cut, so the two agree within one unit of the last digit
     set slack [get_property $path_end slack]
-    if {abs($slack - $wns) > 0.0005} {
+    if {abs($slack - $wns) > 0.001} {
         puts "fill: FAIL $label $corner $SIGNOFF_MODE $side worst path $slack against wns $wns"
         exit 1
     }
