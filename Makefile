@@ -376,7 +376,7 @@ ifeq ($(ROUTED),rel12)
 # release 1.2 on them, their sign-off at both levels and the project's checks
 # on the 1.2 layouts
 SIGNOFF_STEPS := eco-base-check eco-base-check-bad rel11-check rel11-check-bad \
-                 cmc_band-rel12-signoff cmc_chip-rel12-signoff \
+                 cmc_band-rel12-signoff cmc_chip-rel12-signoff rel12-mutants unit-alarm-latch \
                  cmc_band-rel12-equiv-routed \
                  cmc_band-rel12-check-routed cmc_band-check-bad cmc_chip-rel12-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \

@@ -247,7 +247,9 @@ the documents.
      - A read of ``ALARM`` decoded in the update cycle had no outcome.
      - A read returns the value held in its decode cycle, so a read in U
        returns the pins before the update.
-     - Unit testbench ``alarm_latch_tb``.
+     - Unit testbench alarm_latch_tb checks every read against its cycle-
+       level reference; no run forces a read into the update cycle, so
+       the case is not tested on its own.
    * - L4
      - ambiguity
      - The rows for a clear and for ``alarm_latch`` written in U said
@@ -277,8 +279,8 @@ the documents.
        evaluation depth was said to restart when ``CONTROL[0]`` is set.
      - The depth restarts only when ``CONTROL[0]`` changes from 0 to 1
        (section 5.1), which the 1.1 RTL already does.
-     - Chip run ``alarm_latch`` (``CONTROL`` written with the evaluation
-       running).
+     - Not tested by a run of its own: the chip run alarm_latch writes
+       CONTROL with the evaluation running but does not check the depth.
    * - L8
      - ambiguity
      - ``CONTROL[0]`` cleared near the update had no outcome for that
@@ -286,14 +288,16 @@ the documents.
      - A write decoded in U - 1 or U leaves the update at U; one decoded
        in U - 2 or earlier stops the evaluation before it, and the pins
        and pending clears hold.
-     - Unit testbench ``alarm_latch_tb``.
+     - Not tested: both benches keep CONTROL[0] at 1 around the update.
+       Listed open.
    * - L9
      - ambiguity
      - The soft-reset row did not say what happens to the epoch whose
        results from band b are cut off.
      - That epoch ends by timeout and sets pin 3, which is then held; the
        clock-activity hold acts the same.
-     - Chip run ``alarm_latch`` (soft reset during a held alarm).
+     - Chip run alarm_latch (soft reset during a held alarm); the clock-
+       activity hold during a held alarm is not tested.
    * - L10
      - error
      - The row for an access after ``held`` falls said that the pins are
@@ -336,7 +340,8 @@ the documents.
        software writing ``CONTROL[1]`` were not stated.
      - Reserved bits read 0 and writes to them change nothing; software
        that wrote 1 to ``CONTROL[1]`` turns latching on.
-     - Unit testbench ``alarm_latch_tb`` (all-ones writes).
+     - Chip run spi_frames (CONTROL written with all ones reads 3);
+       writes to the reserved bits of ALARM are not tested on their own.
    * - L16
      - ambiguity
      - Software had no way to tell revision 1.2 from 1.1.

@@ -165,7 +165,29 @@ diff -ruN a/tb/cmc_chip_runs.sv b/tb/cmc_chip_runs.sv
      expect_read("SOFT_RESET",    REG_SOFT_RESET,    0);
      expect_read("STATUS",        REG_STATUS,        0);
      expect_read("CMC_DEPTH",     REG_CMC_DEPTH,     10);
-@@ -1282,3 +1284,381 @@
+@@ -280,6 +282,10 @@
+     expect_read("CMC_THRESHOLD", REG_CMC_THRESHOLD, 32'h1357);
+     spi_write(REG_BAND_SCALE + 2, 32'hFFFF_FFFF);
+     expect_read("BAND_SCALE[2]", REG_BAND_SCALE + 2, 32'hFFFF);
++    for (int b = 0; b < 4; b++)
++        spi_write(REG_BAND_SCALE + b, 32'h1111 * (b + 1));
++    for (int b = 0; b < 4; b++)
++        expect_read($sformatf("BAND_SCALE[%0d] beside the others", b), REG_BAND_SCALE + b, 32'h1111 * (b + 1));
+     spi_write(REG_SLOT_CONFIG + 9, 32'hFFFF_FFFF);
+     expect_read("SLOT_CONFIG[9]", REG_SLOT_CONFIG + 9, 32'h3FF);
+     spi_write(band_address(2, IF_WORD), 32'h89AB_CDEF);
+@@ -296,6 +302,10 @@
+     check_status("STATUS after clearing", 0);
+     spi_write(band_address(1, BAND_INFO), 32'h5555_5555);
+     check_status("STATUS after a write to BAND_INFO", 1 << STATUS_ACCESS_ERROR);
++
++    // Reading STATUS clears nothing, even when the last write data had the
++    // w1c bits set
++    check_status("STATUS read a second time", 1 << STATUS_ACCESS_ERROR);
+     clear_status();
+     for (int b = 0; b < 4; b++) begin
+         expect_read($sformatf("band %0d channel above CHANNELS", b), channel_address(b, channels, b % 4), 0);
+@@ -1282,3 +1292,381 @@
          expect_read($sformatf("band %0d CODE_WORD under a zero-gain loop", b), channel_address(b, 1, CODE_WORD), 0);
      end
  endtask

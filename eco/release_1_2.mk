@@ -346,4 +346,11 @@ rel12-bench: rel12-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
 	signoff run signoff/cmc_chip_1_2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/cmc_chip_1_2.bench
 
-CI_TARGETS := $(filter-out cmc_chip-bench,$(CI_TARGETS)) rel12-bench
+# Mutants drawn in the two changed modules alone: every other module is
+# simulated as written (signoff/cmc_chip_1_2_mutants.toml)
+.PHONY: rel12-mutants
+rel12-mutants: rel12-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
+	signoff run signoff/cmc_chip_1_2_mutants.toml --only mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/cmc_chip_1_2_mutants
+
+CI_TARGETS := $(filter-out cmc_chip-bench,$(CI_TARGETS)) rel12-bench rel12-mutants

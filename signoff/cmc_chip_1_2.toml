@@ -76,7 +76,30 @@ except = ["_15955_", "_19122_", "_19124_", "_19125_", "_19130_", "_19133_", "_19
           "rebuffer2309", "rebuffer788", "rebuffer861"]
 reason = "release 1.2 is a functional ECO with spare cells on the routed chip of release 1.1; the listed cells are the 1.1 cones of the changed register pins, removed because they drive nothing once those pins take the new cones"
 
-# GOALS
+# The ECO's size: the function stage added 206 cells (the copied cones,
+# their fanout buffers and the new registers) and removed 41, the spares
+# added 456, the rounds 205 (sizing buffers of the copied cones and the
+# buffers of three lengthened nets), no start cell moved or changed size,
+# and the router rerouted 1,349 nets (run 51)
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_removed"
+max    = 41
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1400
 
 # ----------------------------------------------------------------------------
 # Macros
