@@ -138,6 +138,21 @@ unit-tests:
 	  +bad_reference > $(BUILD)/unit/count_bad.log 2>&1; then \
 	  echo "dump writer unit bench passed a spoiled reference"; exit 1; fi
 	@echo "dump writer unit bench fails on a spoiled reference, as it must"
+	@$(MAKE) --no-print-directory unit-alarm-latch
+
+# Release 1.2's latched alarm pins at exact cycles, on the patched sources
+UNIT_LATCH_FILES = $(addprefix $(REL12_SRC)/rtl/,cmc_sync.v chip_regs.v alarm_log.v) tests/unit/alarm_latch_tb.sv
+
+.PHONY: unit-alarm-latch
+unit-alarm-latch: rel12-sources
+	@mkdir -p $(BUILD)/unit
+	$(SIM_EXE) sim -I$(REL12_SRC)/rtl $(UNIT_LATCH_FILES) --top alarm_latch_tb --seed 1 \
+	  > $(BUILD)/unit/latch.log 2>&1 || { tail -20 $(BUILD)/unit/latch.log; exit 1; }
+	@tail -1 $(BUILD)/unit/latch.log
+	@if $(SIM_EXE) sim -I$(REL12_SRC)/rtl $(UNIT_LATCH_FILES) --top alarm_latch_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/latch_bad.log 2>&1; then \
+	  echo "alarm latch unit bench passed a spoiled reference"; exit 1; fi
+	@echo "alarm latch unit bench fails on a spoiled reference, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
