@@ -53,7 +53,7 @@ reason = "release 1.2 adds spare cells to the routed band of release 1.1, and no
 
 # The ECO's size: the spare-cell stage of eco/release_1_2.mk added 855
 # cells and moved, resized and removed none, and the router rerouted 456
-# nets beside the tie nets
+# nets beside the tie nets (run 49)
 [[goal]]
 figure = "cells_added"
 max    = 900
