@@ -489,3 +489,31 @@ integrator's view changes as follows (Landfall-CMC release 1.1 notes).
 - The figures of section 11 are from the 1.0 layout. ``make
   cmc_chip-figures`` wrote them again on the 1.1 layouts in the release
   run of 1.1; its output is committed as runs/integration_figures_1_1.txt.
+
+14 Release 1.2
+==============
+
+Release 1.2 adds latched alarm pins (Landfall-CMC ports, registers and
+formats, section 6.1) and spare cells in both levels (Landfall-CMC
+specification, section 8.4). The integrator's view changes as follows
+(Landfall-CMC release 1.2 notes).
+
+- Registers. ``CONTROL[1]`` is ``alarm_latch`` (reset 0), and ``ALARM``
+  is ro/w1c. While ``alarm_latch`` is 0 the pins, ``ALARM`` and the log
+  behave as in release 1.1. Software that wrote 1 to the reserved
+  ``CONTROL[1]`` of release 1.1 turns latching on.
+- Band views. The band's LEF is unchanged from 1.1 but for its dates, and
+  its ports, pin shapes and order, outline, clock tree, logic and the
+  place of every 1.1 cell are those of 1.1 (sign-off's ``[frozen]``
+  check). Its 90 spare flip-flops have their clock pins tied low, so a
+  timing view reports no arc through them.
+- Scan. Chain 9 holds 1,576 flip-flops (1,571 in 1.1); the other nine
+  chains are unchanged (3,715 in each band chain, 1,571 in chain 8). The
+  longest chain, and so the shift time, is unchanged. Spare flip-flops are
+  on no chain.
+- Cells. The band holds 855 spare cells (1.44% of its cell area) and the
+  spine 456 (1.75%), in clusters near the register files, the alarm logic
+  and the loop engine. A metal-only change can take them into use.
+- The figures of section 11 are from the 1.0 layout; ``make
+  cmc_chip-figures`` writes them on the 1.2 layouts, and the release run
+  of 1.2 committed its output as runs/integration_figures_1_2.txt.

@@ -354,3 +354,19 @@ rel12-mutants: rel12-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
 	  --out $(BUILD)/signoff/cmc_chip_1_2_mutants
 
 CI_TARGETS := $(filter-out cmc_chip-bench,$(CI_TARGETS)) rel12-bench rel12-mutants
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on the 1.2 chip
+# ----------------------------------------------------------------------------
+
+# A variant of the chip's 1.2 configuration that runs only the decks, with
+# the kit's extra rules, in a folder of its own. It must run alone: beside
+# other runs its largest part was stopped by the memory limit at 28 GB.
+REL12_EXTRA_CONFIG := $(BUILD)/rel12/cmc_chip_1_2_extra.toml
+
+.PHONY: cmc_chip-rel12-extra-drc
+cmc_chip-rel12-extra-drc: cmc_chip-rel12-gds
+	@mkdir -p $(dir $(REL12_EXTRA_CONFIG))
+	@sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/cmc_chip_1_2.toml > $(REL12_EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(REL12_EXTRA_CONFIG) || { echo "rel12: no decks setting to change"; exit 1; }
+	signoff run $(REL12_EXTRA_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cmc_chip_1_2_extra

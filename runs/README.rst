@@ -557,6 +557,72 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 371,166 um2
      - eco_1_1.rst
+   * - 49
+     - 2068d08
+     - band, 1.2 spares on the 1.1 layout, whole sign-off (trial)
+     - every check passed but ``record`` (no row yet)
+     - func +0.246
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 864,259 um2
+     - eco_1_2.rst
+   * - 50
+     - 2068d08
+     - chip, 1.2 functional ECO and spares, all but ``drc`` (trial)
+     - FAIL: bench (1.1 bench), electrical (3 lengthened nets), frozen (exception names), lvs and levels (band not yet signed off)
+     - func +0.154
+     - 0
+     - +0.071
+     - .
+     - .
+     - 381,740 um2
+     - eco_1_2.rst
+   * - 51
+     - 2ca2d63
+     - chip, 1.2 with the ``design`` round, all but the bench checks (trial)
+     - every check passed but ``levels`` (band run 49 not recorded)
+     - func +0.153
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_2.rst
+   * - 52
+     - 7ecd32e
+     - band, 1.2, clean ``make signoff`` (recorded)
+     - SIGNOFF PASS
+     - func +0.246
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 864,259 um2
+     - eco_1_2.rst
+   * - 53
+     - 7ecd32e
+     - chip, 1.2, clean ``make signoff`` (recorded)
+     - SIGNOFF PASS
+     - func +0.153
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_2.rst
+   * - 54
+     - 7ecd32e
+     - band, run 52's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.246
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 864,259 um2
+     - eco_1_2.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
@@ -578,3 +644,9 @@ of the typical corner for most of its checks (SIGNOFF ERROR): a later step
 of that ``make signoff`` wrote the band's ECO views again, with the same
 bytes, while it read them. Run 48 is the ``--release`` run started after
 ``make signoff`` had ended, on the same files.
+
+Runs 49 to 51 are trials of release 1.2 in the working checkout, with
+their own output folders; runs 52 and 53 are the release's clean ``make
+signoff``, and 54 and 55 its ``--release`` runs, in the release
+checkout. The routed chip of release 1.2 is shown in
+cmc_chip_routed_1_2.png.

@@ -113,3 +113,36 @@ slow ``func``, setup 0.10               nothing to do (setup +0.102 ns)
 ======================================  ======================================================
 
 The band's spares change no timed path and the band has no rounds.
+
+5 Sign-off
+==========
+
+The band's trial (run 49) passed every check but ``record``, which had
+no row for the new configuration yet. The chip's first trial (run 50)
+failed the bench checks, since the bench patch was not yet applied, the
+electrical check on the three lengthened nets (a 3.14 ns slew against
+2.51 ns, and 402 and 142 fF loads against 300 and 64 fF), ``frozen`` on
+exception names that match no change (added cells are not changes), and
+``lvs`` and ``levels``, since the band had no finished run. With the
+``design`` round and the exceptions cut to the 41 removed cells, the
+second trial (run 51) passed every check it ran but ``levels`` (the
+band's run 49 was not recorded); its DRC took 46 minutes.
+
+The clean ``make signoff`` of 7ecd32e then gave SIGNOFF PASS at both
+levels (runs 52 and 53, recorded) on databases byte for byte those of
+runs 49 and 51, and the ``--release`` runs passed on the same databases
+(runs 54 and 55).
+
+===========================  ====================  ====================
+Figure (sign-off)            Band, run 52          Chip, run 53
+===========================  ====================  ====================
+cells added / removed        855 / 0               867 / 41
+cells resized / moved        0 / 0                 0 / 0
+nets rerouted                456                   1,349
+setup, slow func             +0.246 ns             +0.153 ns
+hold, worst                  +0.019 ns             +0.071 ns
+equivalence                  the 1.0 netlist       the patched netlist
+===========================  ====================  ====================
+
+Not run: the kit's extra DRC rules on the 1.2 chip GDS (release notes,
+section 6).

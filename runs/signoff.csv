@@ -13,6 +13,20 @@ cmc_band,setup_slack_ns,0.362922
 cmc_band,synth_cells,39742
 cmc_band,timed_endpoints,45056
 cmc_band,wire_length_um,2.29936e+06
+cmc_band_1_2,bench_channel_update_cycles,8
+cmc_band_1_2,cell_area_um2,864259
+cmc_band_1_2,core_area_um2,2.091e+06
+cmc_band_1_2,die_area_um2,2.12548e+06
+cmc_band_1_2,excepted_endpoints,17171
+cmc_band_1_2,exceptions,11
+cmc_band_1_2,hold_slack_ns,0.019492
+cmc_band_1_2,max_delays_ns,47.519
+cmc_band_1_2,period_ns,7.519
+cmc_band_1_2,power_mw,13.9452
+cmc_band_1_2,setup_slack_ns,0.24643
+cmc_band_1_2,synth_cells,39742
+cmc_band_1_2,timed_endpoints,45056
+cmc_band_1_2,wire_length_um,2.3067e+06
 cmc_band_eco,bench_channel_update_cycles,8
 cmc_band_eco,cell_area_um2,852011
 cmc_band_eco,core_area_um2,2.091e+06
@@ -41,6 +55,20 @@ cmc_chip,setup_slack_ns,0.052188
 cmc_chip,synth_cells,15910
 cmc_chip,timed_endpoints,19689
 cmc_chip,wire_length_um,1.82743e+06
+cmc_chip_1_2,cell_area_um2,381938
+cmc_chip_1_2,core_area_um2,1.04082e+07
+cmc_chip_1_2,die_area_um2,1.56238e+07
+cmc_chip_1_2,excepted_endpoints,13128
+cmc_chip_1_2,exceptions,17
+cmc_chip_1_2,hold_slack_ns,0.071234
+cmc_chip_1_2,max_delays_ns,22.519
+cmc_chip_1_2,multicycles,3
+cmc_chip_1_2,period_ns,7.519
+cmc_chip_1_2,power_mw,73.252
+cmc_chip_1_2,setup_slack_ns,0.153457
+cmc_chip_1_2,synth_cells,16014
+cmc_chip_1_2,timed_endpoints,19719
+cmc_chip_1_2,wire_length_um,1.87459e+06
 cmc_chip_eco,cell_area_um2,371166
 cmc_chip_eco,core_area_um2,1.04082e+07
 cmc_chip_eco,die_area_um2,1.56238e+07
