@@ -623,6 +623,17 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 864,259 um2
      - eco_1_2.rst
+   * - 55
+     - 7ecd32e
+     - chip, run 53's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.153
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_2.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs

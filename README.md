@@ -11,70 +11,66 @@ each satellite across bands and tests code-carrier divergence, and three
 SRAMs for the cross-band histories and the alarm log. Eleven SRAMs are
 used in all.
 
-![Routed chip, release 1.1](runs/cmc_chip_routed_1_1.png)
+![Routed chip, release 1.2](runs/cmc_chip_routed_1_2.png)
 
-Release 1.1 is commit 9d14284 (tag `v1.1`), a timing ECO on the routed
-databases of release 1.0 (commit 5521326, tag `v1.0`). From a clean
-checkout of that commit with an empty build folder, `make signoff`
-rebuilt release 1.0 to its own digests, applied the ECO (`eco/`) and gave
-SIGNOFF PASS on the band's ECO configuration (run 45) and then on the
-chip's (run 46), and every project check after them passed, the flat
-timing with the chip's metal fill included. Both levels then gave SIGNOFF
-PASS again with `--release` (band run 47, chip run 48). Only SIGNOFF PASS
-counts as signed off.
+Release 1.2 is commit 7ecd32e (tag `v1.2`). It adds latched alarm pins
+(`CONTROL[1]` is `alarm_latch`, and `ALARM` is ro/w1c: Landfall-CMC ports,
+registers and formats, section 6.1) as a functional ECO on the routed chip
+of release 1.1 (commit 9d14284, tag `v1.1`), and spare cells in both
+levels for a later metal-only change. From a clean checkout of 7ecd32e
+with an empty build folder, `make signoff` rebuilt releases 1.0 and 1.1
+to their own digests, applied the 1.2 ECOs (`eco/release_1_2.mk`) and gave
+SIGNOFF PASS on the band's 1.2 configuration (run 52) and then on the
+chip's (run 53), and every project check after them passed (30 of 30 steps, 99 min), the flat timing with the chip's metal fill included. Both levels then gave SIGNOFF PASS with
+`--release` (band run 54, chip run 55). Only SIGNOFF PASS counts as signed off.
 
-Release 1.1 times every level with the kit's own cell Liberty. Release
-1.0's sign-off had read the layout flow platform's older copies of the
-same cells, while the project's flat timing, fill check and hold report
-read the kit's; that difference was the whole of the two readings that
-1.0 left unexplained (runs/timing_causes.rst). With the kit's Liberty the
-1.0 layouts missed setup and hold at sign-off, and the ECO (band: 19
-cells added, 29 resized; chip: 8 resized) closes them with the fill's
-margin (runs/eco_1_1.rst). The release notes are in
-[doc/release_notes_1_1.rst](doc/release_notes_1_1.rst) and, for 1.0,
-[doc/release_notes.rst](doc/release_notes.rst); the runs are listed in
-[runs/README.rst](runs/README.rst), and the closure of the first pass's
-misses is recorded in [runs/closure.rst](runs/closure.rst). The RTL was
-frozen at commit 5007722 and changed once after it, for a failing check
-and a probe (section below). Release 1.1 changed no RTL, constraint or
-script that builds the 1.0 databases; of the flow's scripts only the
-hold report's changed, to name the parasitics that it reads.
+The RTL and bench changes are patches (`eco/rtl_1_2.patch`,
+`eco/bench_1_2.patch`) that make applies to a copy, so `rtl/`, `tb/` and
+`model/` keep the 1.0 sources. The changed logic cones were found by
+comparing the 1.0 and the patched netlists sink by sink (random
+simulation, and the SMT solver z3 where the sources differed) and copied
+into the 1.1 chip database; every 1.1 cell kept its place. The release
+notes are in [doc/release_notes_1_2.rst](doc/release_notes_1_2.rst) (1.1:
+[doc/release_notes_1_1.rst](doc/release_notes_1_1.rst), 1.0:
+[doc/release_notes.rst](doc/release_notes.rst)), the ECO record in
+[runs/eco_1_2.rst](runs/eco_1_2.rst), and the runs in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and measured results
 
 The following table compares the specification's targets with the
 measured figures. Timing is sign-off's, on extracted parasitics with 5%
 OCV and the kit's cell Liberty, at the slow corner (1.08 V, 125 C) for
-setup and the worst corner for hold. Run numbers refer to
-[runs/README.rst](runs/README.rst). Runs 45 and 46 are release 1.1's
-`make signoff` (recorded), runs 47 and 48 its `--release` runs on the same
-databases; the project's checks ran in the same `make signoff` on the
-ECO'd layouts. Release 1.0's figures are in its release notes.
+setup and the worst corner for hold. Runs 52 and 53 are release 1.2's
+`make signoff` (recorded), runs 54 and 55 its `--release` runs on the same
+databases; the project's checks ran in the same `make signoff` on the 1.2
+layouts. Figures of 1.1 are in its release notes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, band | 7.519 ns, slack >= 0 | setup +0.254 ns, hold +0.040 ns | runs 45 and 47, 9d14284 |
-| Core clock, func, chip | 7.519 ns, slack >= 0 | setup +0.141 ns, hold +0.071 ns | runs 46 and 48, 9d14284 |
-| Core clock, scan_shift | 40 ns | band setup +0.841 ns, hold +0.016 ns; chip setup +1.373 ns, hold +0.071 ns | runs 45 to 48, 9d14284 |
-| Flat timing across the hierarchy | slack >= 0, both modes, slow and fast | worst setup +0.270 ns (slow func), worst hold +0.019 ns (fast scan_shift); with the metal fill held at ground +0.137 ns and +0.034 ns | run 46's `make signoff`, 9d14284 |
-| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.61 ns (5.22 ns to the lockup latches in shift), sample clocks 2.37 ns (3.17 ns to their lockup latches), spi_sck 2.61 ns | run 46's `make signoff`, 9d14284 |
-| Skew, core_clk chip-wide, both modes | at most 0.7 ns | 0.420 ns in both modes (slow), 0.221 ns (fast) | run 46's `make signoff`, 9d14284 |
-| Skew, each sample clock | at most 0.6 ns | 0.186 ns (slow), 0.101 ns (fast) | run 46's `make signoff`, 9d14284 |
-| Clock-pin slew, typical | at most 150 ps | band 63 ps, chip 65 ps | runs 45 to 48, 9d14284 |
-| Hold buffers | under 8% of cell area | band 0.43%, chip 4.50%, at both corners and modes | run 46's `make signoff`, 9d14284 |
-| Band size | 17,000 cells estimated, 38,000 planned at 6 channels | 37,716 logic cells (39,742 after synthesis; the ECO added 19 hold buffers) | runs 45 and 47, 9d14284 |
-| Spine size | 13,000 cells | 14,875 logic cells (15,910 after synthesis) | runs 46 and 48, 9d14284 |
+| Core clock, func, band | 7.519 ns, slack >= 0 | setup +0.246 ns, hold +0.040 ns | runs 52 and 54, 7ecd32e |
+| Core clock, func, chip | 7.519 ns, slack >= 0 | setup +0.153 ns, hold +0.071 ns | runs 53 and 55, 7ecd32e |
+| Core clock, scan_shift | 40 ns | band setup +0.826 ns, hold +0.019 ns; chip setup +1.372 ns, hold +0.071 ns | runs 52 to 55, 7ecd32e |
+| Flat timing across the hierarchy | slack >= 0, both modes, slow and fast | worst setup +0.270 ns (slow func), worst hold +0.019 (fast scan_shift) ns; with the metal fill held at ground +0.137 ns and +0.034 ns | run 53's `make signoff`, 7ecd32e |
+| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.61 (5.22 to the lockup latches in shift) ns, sample clocks 2.37 ns, spi_sck 2.61 ns | run 53's `make signoff`, 7ecd32e |
+| Skew, core_clk chip-wide, both modes | at most 0.7 ns | 0.424 ns in both modes (slow), 0.223 ns (fast) | run 53's `make signoff`, 7ecd32e |
+| Skew, each sample clock | at most 0.6 ns | 0.186 ns (slow), 0.101 ns (fast) | run 53's `make signoff`, 7ecd32e |
+| Clock-pin slew, typical | at most 150 ps | band 63 ps, chip 96 ps | runs 52 to 55, 7ecd32e |
+| Hold buffers | under 8% of cell area | band 0.42% , chip 4.36%, at both corners and modes | run 53's `make signoff`, 7ecd32e |
+| Band size | 38,000 cells planned at 6 channels | 37,716 logic cells and 855 spares (39,742 after synthesis) | runs 52 and 54, 7ecd32e |
+| Spine size | 13,000 cells | 14,980 logic cells and 456 spares (16,045 after synthesis of the patched RTL) | runs 53 and 55, 7ecd32e |
+| Spare cells | about 1 to 2% of cell area (plan, specification section 8.4) | band 855 cells, 1.44%; spine 456 cells, 1.75% | runs 52 and 53, 7ecd32e |
 | Channels per band | 8 planned, 6 to 10 accepted | 6, nearest the estimate | run 1, ddf0ece |
-| Channel result spacing | at most 8 core cycles | 8 | band bench, runs 45 and 47 |
-| Partition utilization | 52% | outline sized at 52%; 49.8% after routing (1.0) | runs 35 and 37, 5521326 |
-| Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 | runs 45 to 48, 9d14284 |
+| Channel result spacing | at most 8 core cycles | 8 | band bench, runs 52 and 54 |
+| Partition utilization | 52% | outline sized at 52%; 50.4% with the spares | run 52, 7ecd32e |
+| Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 | runs 52 to 55, 7ecd32e |
 | Plain channel between bands | at most 40 um | 39.84 um | run 36, 5521326 |
 | Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 36, 5521326 |
-| Static IR drop | 1.0% band, 2.0% top | band 0.037%, chip 0.50% | runs 45 to 48, 9d14284 |
-| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean (101,919 instances); the kit's extra rules on the 1.1 chip GDS: not completed (run 44, its extra-rules part stopped by the machine's memory limit at 28 GB; its main-rule, well and density parts reported 0 markers) | runs 44 to 48, 9d14284 |
-| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.4% | runs 45 to 48, 9d14284 |
-| Mutants caught | sign-off's bars | band 29 of 30 (control 20 of 20), chip 90% (control 95%) | runs 45 to 48, 9d14284 |
-| Power (typical, workload) | none | band 13.9 mW, chip 73.2 mW with the bands | runs 45 to 48, 9d14284 |
+| Static IR drop | 1.0% band, 2.0% top | band 0.037%, chip 0.50% | runs 52 to 55, 7ecd32e |
+| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean; the kit's extra rules on the 1.2 chip GDS: not run alone in this release (open, section below) | runs 52 to 55, 7ecd32e |
+| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.5% | runs 52 to 55, 7ecd32e |
+| Mutants caught | sign-off's bars | band 29 of 30 (control 20 of 20), chip 90% (control 95%); drawn in the changed modules alone 27 of 30 (control 16 of 20) | runs 52, 53; `rel12-mutants` in the same `make signoff` |
+| Power (typical, workload) | none | band 13.9 mW, chip 73.3 mW with the bands | runs 52 to 55, 7ecd32e |
 
 ## RTL freeze
 
@@ -89,6 +85,10 @@ words, and a probe showed a loop-engine update tearing a restarted
 channel's start word. Both levels were carried through the flow again
 from synthesis.
 
+Release 1.2 changes the RTL of `chip_regs`, `alarm_log` and the chip top
+by `eco/rtl_1_2.patch` alone, applied to a copy; `rtl/` still holds the
+sources that releases 1.0 and 1.1 were built from.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review table ([doc/](doc/));
@@ -101,6 +101,20 @@ views; the project's own checks (scan shift simulation with its shift
 count, four-state simulation, flat timing, insertion and skew, hold-buffer
 share, floorplan and scan check, routed equivalence of the band, the band
 view check), each seen to fail on a bad input; CI.
+
+Release 1.2 closed its function and spares: revision 1.2 of the
+specification with its outcome table and review (design review, section
+3), the model, the chip bench's `alarm_latch` run and the unit bench, the
+functional ECO and the spares, both levels' 1.2 sign-off, and the
+project's checks on the 1.2 layouts. Open from 1.2, and listed in the
+release notes: the kit's extra DRC rules on the 1.2 chip GDS were not run
+in this release (the run must have the machine to itself, for one to two
+hours, and the release runs took that time); `CONTROL[0]` cleared near
+the update, a read decoded in the update cycle and the clock-activity
+hold during a held alarm are specified but not tested on their own; and
+the 1.1 bench's `spi_frames` run fails on the patched RTL, because it
+expects the reserved `CONTROL[1]` to read 0, which revision 1.2 defines
+(the patched bench expects it).
 
 Release 1.1 closed two of the three items that 1.0 left: the two
 unexplained readings (both the Liberty revision, runs/timing_causes.rst)
@@ -135,6 +149,10 @@ listed in the following table.
 | Release 1.0's own sign-off configurations time the cells with the flow platform's Liberty, as 1.0 was signed off | kept as released, so that `make signoff ROUTED=base` repeats release 1.0; release 1.1 is judged by `signoff/<level>_eco.toml` |
 | The band's hand-off carries one nominal SPEF, because the kit's flow platform has one set of extraction rules | sign-off scales it by 1.12 and 0.88 at the slow and fast corners |
 | The chip GDS that runs 36 and 38 judged came from a fill whose tiles were inserted in the order its threads finished, so a rebuild gave other bytes | fixed after the release: tiles go in a fixed order and the GDS is rebuilt only when its inputs change; the hand-off's chip GDS, built so, has the same shapes and instances in every cell as the judged one (`scripts/gds_compare.py`) and was signed off whole in run 39 (SIGNOFF PASS) |
+| The chip bench checks that the pins show the epoch's own result with `alarm_latch` at 0 only in the runs that the model checks (not in `workload`, `held_access`, `resets`) | listed; the unit bench checks every cycle against its reference |
+| The ECO's cone search finds changed cones by 256 random values, and by z3 only where the sources differ; equal values on equal sources prove nothing | sign-off's equivalence check of the finished 1.2 layout against the patched RTL's synthesis passed, which is the proof |
+| The 1.2 chip's rounds read setup through the router's extractor, 0.05 to 0.1 ns pessimistic, and the global router rerouted nets around the new nets (1,349 nets rerouted in all, three of them lengthened until a round buffered them) | sign-off's electrical and timing checks pass on the result |
+| Spare flip-flops have their clocks tied low, so the timer reports them as unclocked registers, and the scan trace, floorplan check and skew script count them apart by their names (`spare_*`) | sign-off's `constrained` check passes with them; the scan trace and the floorplan check still fail on their broken-chain bad inputs, and a non-spare sink with no clock still fails the skew script |
 | Sign-off does not see antenna breaks on nets across a band's edge (the band's abstract has no antenna areas) | diodes beside every band input and every gate a band output drives; a stricter copy of the kit's antenna deck found no marker on the chip GDS of run 36, run once as a probe, not seen to fail on a bad input |
 
 ## Tools
@@ -152,29 +170,42 @@ which tool runs each step; their command lines live in `tools/`.
     make ci
 
 runs every CI step and ends with one summary line: the tool check, the
-phase-monitor and dump-writer unit benches (and their failing spoiled cases), the band's and
-the chip's `signoff run --only lock,design,bench,coverage,mutants`, the band flow
+phase-monitor, dump-writer and alarm-latch unit benches (and their failing
+spoiled cases), the band's `signoff run --only lock,design,bench,coverage,mutants`
+and the chip's on the patched sources of release 1.2 (`rel12-bench`, in
+place of the 1.0 sources' run, which releases 1.0 and 1.1 signed off), the
+chip's mutants drawn in the changed modules alone (`rel12-mutants`), the band flow
 through detailed placement with its gate checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 the equivalence check of the placed band netlist against the RTL, the
 floorplan and scan check, `signoff run --early` on the placed band, and
 `signoff run --early` on the synthesized chip. `.ci/run` installs the
-system packages and calls it. A clean checkout of the release commit
-9d14284 passed it (6 of 6 steps) in 18 min 49 s with four threads and
-four sign-off jobs and an empty HOME, beside other runs (release 1.0's,
-5521326: 17 min 49 s).
+system packages and calls it. The chip's 1.2 bench needs the band's 1.2
+routed netlist, so CI builds the band's 1.0 layout, its 1.1 ECO and its
+1.2 spares. A clean checkout of the release commit 7ecd32e passed it (7
+of 7 steps) in 27 min 1 s with four threads, four sign-off jobs and an
+empty HOME, beside the release's `make signoff` at eight threads; that is
+over the aim of 20 minutes, and `rel12-bench` alone took 15 minutes of it
+(release 1.1's CI: 18 min 49 s).
 
 ## Building
 
 `make` rebuilds every result from the committed files into `build/`.
 `make signoff` builds release 1.0's layouts to GDS and checks them
 against the release's digests (`eco-base-check`, with a wrong digest that
-must fail), runs the ECO on them (`eco/eco.mk`), signs each ECO'd level
-off whole with its own configuration, the band first, and then runs the
-project's own checks, with their failing bad inputs, on the ECO'd
-layouts. `make signoff ROUTED=base` runs release 1.0's sign-off and
+must fail), runs the 1.1 ECO on them and checks its databases and chip
+GDS against 1.1's digests (`rel11-check`, with its bad case), applies the
+1.2 ECOs (`eco/release_1_2.mk`), signs each 1.2 level off whole with its
+own configuration, the band first, and then runs the project's own
+checks, with their failing bad inputs, on the 1.2 layouts. `make signoff
+ROUTED=eco` and `ROUTED=base` run release 1.1's and 1.0's sign-off and
 checks instead; `ROUTED` also chooses the layouts that every single check
-and `make handoff` read (default `eco`). Single steps: `<level>-place`,
+and `make handoff` read (default `rel12`). Release 1.2's own steps:
+`rel12-sources` (the patched copy), `rel12-synth`, `rel12-cones`,
+`<level>-rel12` (the 1.2 database), `<level>-rel12-handoff`,
+`cmc_chip-rel12-gds`, `<level>-rel12-signoff`, `rel12-mutants`,
+`unit-alarm-latch` and `cmc_chip-rel12-extra-drc` (the kit's extra DRC
+rules on the 1.2 chip; run it alone). Single steps: `<level>-place`,
 `<level>-route`, `<level>-handoff` (1.0's GDS, DEF, netlist, SPEF, SDC
 and, for the band, LEF and one Liberty view a corner), `cmc_chip-gds`
 (seal ring and fill), `<level>-eco` (the ECO'd database),
@@ -200,7 +231,7 @@ stamped with another count is redone).
 | `model/`, `tb/`, `tests/` | reference models, testbenches, unit benches and test inputs |
 | `designs/`, `signoff/` | sign-off design descriptions, configurations, locked limits, pending list |
 | `flow/` | constraints, flow settings and hooks of each level |
-| `eco/` | release 1.1's ECO: its rounds, make steps and the digests of release 1.0 |
+| `eco/` | release 1.1's ECO and release 1.2's patches, functional ECO and spare cells: rounds, make steps and the digests of releases 1.0 and 1.1 |
 | `scripts/` | CI driver, floorplan check, scan trace, flat timing and skew scripts |
 | `tools/` | tool command lines, synthesis script and tool notes |
 | `runs/` | runs table, run records and layout pictures |
