@@ -163,15 +163,20 @@ add to its cell area.
 6 The kit's extra DRC rules
 ===========================
 
-The kit's extra DRC rules were not run on the 1.2 chip GDS in this
-release. The run must have the machine to itself, since beside other
-runs its largest part was stopped by the memory limit at 28 GB in 1.1
-(run 44), and it takes one to two hours; the release's ``make signoff``
-(99 minutes) and ``--release`` runs took the time in which it could have
-run alone. ``make cmc_chip-rel12-extra-drc`` runs it as a variant of
-``signoff/cmc_chip_1_2.toml``. The item is open, and no result of the
-extra rules stands for 1.1 or 1.2. The release's sign-off keeps its own
-setting (``extra_rules = false``), with its reason.
+``make cmc_chip-rel12-extra-drc`` ran the chip's decks with the kit's
+extra rules on the 1.2 chip GDS, as a variant of
+``signoff/cmc_chip_1_2.toml``, with nothing else running on the machine
+(run 56, after the release runs). It passed (``drc`` 3 of 3 items) in 35
+minutes, with at most 17.3 GB in use on the whole machine and 3.6 GB in
+its largest part. In the decks' own reports the extra rules' parts found
+no marker but one, whose 1,725 markers of minimum metal area (M2.d to
+M5.d) sign-off counted to black boxes, as it did the 956 markers where a
+bond pad meets its I/O cell; no marker was counted against the chip's own
+layout, and none was changed. The band inside the chip is a black box whose own
+sign-off runs without the extra rules (``[decks] extra_rules = false``),
+so the extra rules have no result for the band's own layout. The
+release's sign-off keeps that setting, with its reason. The excerpt is
+runs/extra_drc_1_2.txt.
 
 7 Known limitations
 ===================

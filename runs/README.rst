@@ -634,6 +634,17 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 381,938 um2
      - eco_1_2.rst
+   * - 56
+     - a224dd4
+     - chip, 1.2 GDS, the kit's extra DRC rules, ``--only drc`` (variant), alone
+     - PASS (``drc``), 35 min, peak 17.3 GB
+     - .
+     - .
+     - .
+     - .
+     - 0 counted
+     - .
+     - extra_drc_1_2.txt
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs

@@ -144,5 +144,7 @@ hold, worst                  +0.019 ns             +0.071 ns
 equivalence                  the 1.0 netlist       the patched netlist
 ===========================  ====================  ====================
 
-Not run: the kit's extra DRC rules on the 1.2 chip GDS (release notes,
-section 6).
+The kit's extra DRC rules ran on the 1.2 chip GDS afterwards with the
+machine to itself (run 56, runs/extra_drc_1_2.txt): PASS at the chip
+level in 35 minutes, at most 17.3 GB in use; the band's own layout is
+judged without them (release notes, section 6).

@@ -67,7 +67,7 @@ layouts. Figures of 1.1 are in its release notes.
 | Plain channel between bands | at most 40 um | 39.84 um | run 36, 5521326 |
 | Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 36, 5521326 |
 | Static IR drop | 1.0% band, 2.0% top | band 0.037%, chip 0.50% | runs 52 to 55, 7ecd32e |
-| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean; the kit's extra rules on the 1.2 chip GDS: not run alone in this release (open, section below) | runs 52 to 55, 7ecd32e |
+| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean; the kit's extra rules on the 1.2 chip GDS, run alone: pass at the chip level, 35 min, peak 17.3 GB (run 56); not run on the band's own layout | runs 52 to 55, 7ecd32e |
 | Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.5% | runs 52 to 55, 7ecd32e |
 | Mutants caught | sign-off's bars | band 29 of 30 (control 20 of 20), chip 90% (control 95%); drawn in the changed modules alone 27 of 30 (control 16 of 20) | runs 52, 53; `rel12-mutants` in the same `make signoff` |
 | Power (typical, workload) | none | band 13.9 mW, chip 73.3 mW with the bands | runs 52 to 55, 7ecd32e |
@@ -107,9 +107,9 @@ specification with its outcome table and review (design review, section
 3), the model, the chip bench's `alarm_latch` run and the unit bench, the
 functional ECO and the spares, both levels' 1.2 sign-off, and the
 project's checks on the 1.2 layouts. Open from 1.2, and listed in the
-release notes: the kit's extra DRC rules on the 1.2 chip GDS were not run
-in this release (the run must have the machine to itself, for one to two
-hours, and the release runs took that time); `CONTROL[0]` cleared near
+release notes: the kit's extra DRC rules passed on the 1.2 chip GDS when
+run alone (run 56), but the band's own layout is still judged without
+them; `CONTROL[0]` cleared near
 the update, a read decoded in the update cycle and the clock-activity
 hold during a held alarm are specified but not tested on their own; and
 the 1.1 bench's `spi_frames` run fails on the patched RTL, because it
