@@ -555,3 +555,16 @@ cmc_chip-figures-bad: $(FLAT_INPUTS) $(FIGURES_LAYOUT) scripts/integration_figur
 	grep -q "^figures: FAIL layout no instance u_band3 " $$log \
 	  || { echo "distances missed the renamed band"; exit 1; }
 	@echo "figures fail on a renamed SRAM and on a renamed band, as they must"
+
+# ----------------------------------------------------------------------------
+# Patch synthesis onto the spare cells' types
+# ----------------------------------------------------------------------------
+
+# $(1) patch Verilog, $(2) top, $(3) netlist, $(4) log, $(5) cells kept (regex),
+# $(6) constraints: every other cell of the kit's library is barred
+define PATCH_SYNTH_RUN
+$(SYNTH_EXE) --top $(2) --lib $(STDCELL_SLOW_LIB) --lef $(TECH_LEF) --lef $(STDCELL_LEF) --sdc $(6) \
+  $$(sed -n 's/^[[:space:]]*cell[[:space:]]*([[:space:]]*"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p' $(STDCELL_SLOW_LIB) \
+     | grep -v -x -E '$(5)' | sed 's/^/--dont-use /') \
+  -o $(3) $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
