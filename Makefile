@@ -361,6 +361,7 @@ include $(wildcard flow/*/level.mk)
 include flow/handoff.mk
 include eco/eco.mk
 include eco/release_1_2.mk
+include eco/release_1_3.mk
 
 # Each level adds its CI targets to CI_TARGETS; every step runs, and the
 # summary counts them

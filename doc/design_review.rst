@@ -367,3 +367,152 @@ the documents.
      - The cases at exact cycles are listed for the unit testbench, and
        the chip run's row names both directions.
      - Unit testbench ``alarm_latch_tb``; chip run ``alarm_latch``.
+
+4 Revision 1.3
+==============
+
+Revision 1.3 adds the alarm-pin mask and the metal revision in
+``CHIP_ID``, and a review of its documents against the requirements and
+the rules of revision 1.2 found the cases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - error
+     - Sections 8.4, 12 and 14 kept the eight new registers off the scan
+       chains and said that full scan leaves them out, against the
+       requirement of full scan. Section 8.4 also dropped the rule of
+       revision 1.2 that a spare taken into use takes the scan enable of
+       its neighbours and joins the nearest chain.
+     - The eight registers join chain 9 behind ``u_alarm_log.alarm[0]``,
+       which grows from 1,576 to 1,584 flip-flops. The rule of revision
+       1.2 is restored, and only spares that are not in use stay off the
+       chains (sections 8.4, 12 and 14.2).
+     - Scan shift simulation through every chain, with chain 9 at 1,584.
+   * - M2
+     - error
+     - Section 14.2 and the last row of the mask's outcome table said
+       that every pin and port behaves as in revision 1.2 while
+       ``ALARM_MASK`` is 0. In ``scan_shift`` chain 9 is 8 flip-flops
+       longer, so ``scan_out[9]`` does not.
+     - The length of chain 9 in ``scan_shift`` is named as a difference
+       (section 14.2, and Landfall-CMC ports, registers and formats,
+       section 6.2).
+     - Chip run cases_1_2; scan shift simulation.
+   * - M3
+     - error
+     - Section 6.2 of the interface said that software knows what the
+       pins show because it wrote the mask and can read it back. Between
+       a mask write and the next update the pins still use the earlier
+       mask, which ``ALARM_MASK`` no longer returns, so a bench that
+       predicts the pins from the two reads fails.
+     - From the first update after the last mask write the pins are
+       ``ALARM`` AND NOT ``ALARM_MASK``, and a row gives the reads
+       between a mask write and that update.
+     - Unit bench alarm_mask.
+   * - M4
+     - error
+     - Section 6.2 said that software written for revision 1.2 never
+       writes 0x0D. The 1.2 documents refuse 0x0D, so such software may
+       write it to see it refused. The write then sets the mask, silences
+       those pins from the next update and sets no ``access_error``, and
+       the table had no row for it.
+     - The claim is limited to software that writes only the registers of
+       revision 1.2, and a row gives the outcome of a 1.2 write to 0x0D.
+     - Chip run alarm_mask (accesses to 0x0D); chip run cases_1_2.
+   * - M5
+     - ambiguity
+     - The specification (sections 5.3 and 14.2) said that a masked pin
+       is 0 from the next update, which for a write decoded in U reads as
+       U, where the interface gives U'. The interface's "after the
+       previous update" left a write decoded in the previous update
+       cycle itself undecided, and "0 from that update on" did not say
+       from U + 1.
+     - A mask write acts at the first update after its decode cycle,
+       every write from the previous update cycle to U - 1 acts at U, and
+       a masked pin is 0 from the cycle after that update.
+     - Unit bench alarm_mask.
+   * - M6
+     - ambiguity
+     - Interface section 6.1 made pin i mean bit i of the alarm state in
+       the whole section, which also rewrote the sentences where a pin is
+       the pad: the pads were said to follow the alarm registers, U was
+       the cycle of the result "for the pins", and the chip testbench was
+       to check the latching rules through the pins, which a mask hides.
+     - The meaning holds in the rules and the table alone. U is the cycle
+       in which the alarm state and the pin registers take the result,
+       the pads follow the pin registers, and the chip testbench checks
+       the rules through ``ALARM`` and, with ``ALARM_MASK`` at 0, the
+       pads.
+     - Chip run cases_1_2; chip run alarm_mask.
+   * - M7
+     - ambiguity
+     - The ``CHIP_ID[7:0]`` rule put the release number in the nibbles
+       yet gave 0x01 for releases 1.0 to 1.2, left a release that changes
+       the base layers and a minor number above 15 undefined, and relied
+       on "0x13 or higher" for the mask without saying that later
+       releases keep it. Software that compares all 32 bits with the
+       0x434D4301 of revision 1.2 refuses the chip, and no row said so.
+     - The nibble rule holds from release 1.3 for every later release,
+       whichever layers it changes, with minor numbers 0 to 15, and every
+       later release keeps ``ALARM_MASK``. A chip check compares
+       ``CHIP_ID[31:8]`` alone, and the ``CHIP_ID`` row says what a full
+       compare does (Landfall-CMC ports, registers and formats, section
+       5.3).
+     - Chip run alarm_mask (``CHIP_ID`` read); the rule for later releases
+       is document only.
+   * - M8
+     - ambiguity
+     - The table showed a held alarm reaching the pin when it is
+       unmasked, but not how software unmasks without passing on an
+       alarm held only while masked, nor the outcome when the clear and
+       the unmask meet the same update.
+     - Two rows: a clear and the unmask both decoded from U to U' - 1
+       are both taken at U', so the pin shows the epoch's result; a clear
+       decoded in U' itself is not taken there, and the pin shows the
+       held 1 until the next update.
+     - Unit bench alarm_mask.
+   * - M9
+     - ambiguity
+     - The used spares keep their ``spare_*`` names, and section 8.4 says
+       that a sign-off exception ``spare_*`` matches every object that
+       the spares add. Nothing said whether such exceptions and the
+       spare counts still cover the eight functional registers, so they
+       could be left unclocked, untimed or outside the chain count.
+     - An exception or count that names ``spare_*`` leaves out the spares
+       taken into use, which are treated as functional registers
+       (section 8.4).
+     - Document only.
+   * - M10
+     - ambiguity
+     - The bench tables of section 13.1 named no run for the mask's
+       outcome table or for the claim that release 1.3 behaves as
+       revision 1.2 with the mask at 0.
+     - Chip runs ``alarm_mask`` and ``cases_1_2`` are listed, and a unit
+       testbench of ``chip_regs`` and ``alarm_log`` checks each case of
+       the mask's table at exact cycles (section 13.1).
+     - Chip run alarm_mask; chip run cases_1_2; unit bench alarm_mask.
+   * - M11
+     - editorial
+     - Section 8.4 gives 59 and 57 gates from a synthesis that names no
+       run, and cites an ECO record of release 1.3 that runs/ does not
+       yet hold.
+     - None in the documents: the ECO record of release 1.3, with the
+       run that gave these figures, is to be written with the ECO.
+     - Document only.
+   * - M12
+     - editorial
+     - Two lines of interface section 6.2 were not wrapped, the mask's
+       purpose was worded loosely, and the row for a mask written with
+       the evaluation stopped cited a cycle U - 2 of an update that is
+       not made.
+     - Lines rewrapped, the purpose reworded, and the row speaks of
+       ``CONTROL[0]`` cleared two or more cycles before the update.
+     - Document only.

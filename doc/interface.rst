@@ -297,7 +297,7 @@ The chip registers are listed in the following table.
 =======  ====================  ====  ==========  ==========================================================
 Addr     Name                  Acc   Reset       Content
 =======  ====================  ====  ==========  ==========================================================
-0x00     ``CHIP_ID``           ro    .           0x434D4301
+0x00     ``CHIP_ID``           ro    .           0x434D4313, [7:0] metal revision
 0x01     ``CONTROL``           rw    0           [0] evaluation enable, [1] ``alarm_latch`` (section 6.1)
 0x02     ``EPOCH_PERIOD``      rw    132990      [23:0] epoch period in core cycles, at least 2048
 0x03     ``SOFT_RESET``        rw    0           [3:0] band soft resets, 1 holds the band
@@ -310,8 +310,10 @@ Addr     Name                  Acc   Reset       Content
 0x09     ``XB_THRESHOLD``      rw    0xFFFF      [15:0] cross-band difference threshold, 2\ :sup:`-12` cycle
 0x0A     ``LOG_COUNT``         ro    0           [8:0] records held in the alarm log
 0x0B     ``LOG_DATA``          ro    0           oldest alarm record; the read removes it (0 when empty)
-0x0C     ``ALARM``             ro/   0           [3:0] value of the alarm pins, a 1 written requests a
-                               w1c               clear of that pin (section 6.1)
+0x0C     ``ALARM``             ro/   0           [3:0] alarm state, a 1 written requests a clear of that
+                               w1c               bit (section 6.1)
+0x0D     ``ALARM_MASK``        rw    0           [3:0] ``alarm_mask``, a 1 holds that alarm pin at 0
+                                                 (section 6.2)
 0x10+b   ``BAND_SCALE[b]``     rw    16384       [15:0] band b frequency ratio to L1, unsigned, 2\ :sup:`-14`
 0x20+k   ``SLOT_CONFIG[k]``    rw    0           slot k = 0 to 9: [3:0] bands that track it, [9:4] pairs tested
 =======  ====================  ====  ==========  ==========================================================
@@ -320,12 +322,31 @@ An address from 0x00 to 0x3F that the table does not list is refused like
 an address outside the map (read data 0, ``STATUS.access_error`` set, a
 write changes nothing). A write to a read-only register changes nothing
 and is not refused, except that ``STATUS`` clears the bits written as 1
-and ``ALARM`` requests a clear of the pins written as 1 while
-``CONTROL.alarm_latch`` is 1 (section 6.1).
+and ``ALARM`` requests a clear of the alarm-state bits written as 1 while
+``CONTROL.alarm_latch`` is 1 (section 6.1). Releases 1.0 to 1.2 do not
+implement 0x0D, so there an access to it reads 0 and sets
+``STATUS.access_error``. From release 1.3 it is ``ALARM_MASK``, and no
+access to it sets ``access_error``.
 A write of 0 or of a value above 24 to ``CMC_DEPTH`` is stored as 1 or 24.
 A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. The pair bits of
 ``SLOT_CONFIG`` are, from bit 4 up, the band pairs (0,1), (0,2), (0,3),
 (1,2), (1,3) and (2,3).
+
+``CHIP_ID[31:8]`` is 0x434D43 ("CMC" in ASCII) in every release.
+``CHIP_ID[7:0]`` is the metal revision. Releases 1.0 to 1.2 read 0x01,
+the value of their base layers. From release 1.3 it holds the release's
+major number in the high nibble and its minor number (0 to 15) in the
+low nibble, so release 1.3 reads 0x13. Every later release sets it by the
+same rule, whether it changes the metal layers alone or the base layers
+too, and keeps ``ALARM_MASK``. Software that compares all 32 bits with
+0x434D4301, the value of releases 1.0 to 1.2, refuses release 1.3, so a
+check of the chip compares ``CHIP_ID[31:8]`` alone. Software tells the
+releases apart as follows.
+
+- ``CHIP_ID[7:0]`` = 0x01: release 1.0, 1.1 or 1.2. Release 1.2 is told
+  from the earlier ones by writing 1 to ``CONTROL[1]`` and reading it
+  back (section 6.1).
+- ``CHIP_ID[7:0]`` = 0x13 or higher: ``ALARM_MASK`` is present.
 
 6 Alarm records and pins
 ========================
@@ -345,12 +366,16 @@ Bits      Field
 The alarm log holds 256 records in arrival order. A record that arrives
 while 256 are held is dropped and sets ``STATUS.log_overflow``. A log
 write and an SPI read of ``LOG_DATA`` in the same cycle are both served,
-the write first. The alarm pins are updated once per epoch, after the last
-slot of the epoch is evaluated, as in the following table, and hold their
-value until the next update.
+the write first.
+
+The alarm state holds one bit for each alarm pin and is read from
+``ALARM``. It is updated once per epoch, after the last slot of the epoch
+is evaluated, as in the following table, and holds its value until the
+next update. Each pin shows its bit of the alarm state from the same
+update unless ``ALARM_MASK`` masks it (section 6.2).
 
 =======  ==========================================================
-Pin      Set for an epoch in which
+Bit      Set for an epoch in which
 =======  ==========================================================
 0        a corrected second difference exceeded ``SD_THRESHOLD``
 1        a cross-band difference exceeded ``XB_THRESHOLD``
@@ -365,17 +390,25 @@ A station computer that polls the pins more slowly than the epoch can
 miss an alarm that is set for a single epoch. With
 ``CONTROL.alarm_latch`` at 1, each pin is held once it is set, until
 software clears it. After ``rst_n``, and from the first update made with
-``alarm_latch`` at 0, the pins, ``ALARM`` and the log behave as in
+``alarm_latch`` at 0, the alarm state, ``ALARM`` and the log behave as in
 revision 1.1, and a write to ``ALARM`` changes nothing.
 
+In revision 1.2 the pins are the alarm state itself. From release 1.3 the
+rules of this section act on the alarm state, and the pins show it
+through ``ALARM_MASK`` (section 6.2). In the rules and the outcome table
+of this section, pin i therefore means bit i of the alarm state, which
+pad ``alarm[i]`` shows while bit i of ``ALARM_MASK`` is 0. Elsewhere the
+pins are the pads and the pin registers that drive them.
+
 The update cycle U is the ``core_clk`` cycle in which ``alarm_log`` takes
-an epoch's result for the pins. It is the cycle after the evaluation
-logic's edge that raised ``pins_update``, and that edge passes the clock
-gate only while ``CONTROL[0]`` is 1. The alarm registers hold the new
-value from U + 1, and the pads follow within the output budget of the
-chip constraints. A write takes effect in the cycle in which
-``chip_regs`` decodes it, and a register that it sets holds the new value
-from the next cycle. A read decoded in a cycle returns the value held in
+an epoch's result for the alarm state and the pin registers. It is the
+cycle after the evaluation logic's edge that raised ``pins_update``, and
+that edge passes the clock gate only while ``CONTROL[0]`` is 1. The alarm
+state and the pin registers hold the new value from U + 1, and the pads
+follow the pin registers within the output budget of the chip
+constraints. A write takes effect in the cycle in which ``chip_regs``
+decodes it, and a register that it sets holds the new value from the
+next cycle. A read decoded in a cycle returns the value held in
 that cycle. At each update the pins are formed from the values held in
 cycle U, as follows.
 
@@ -413,8 +446,9 @@ clear decoded while ``alarm_latch`` is 0          ignored, nothing becomes pendi
                                                   unless a clear is pending for it
 ``alarm_latch`` written 0 to 1 in cycle U         the update at U shows the epoch's result; holding starts
                                                   at the next update
-``ALARM`` read while a clear is pending           [3:0] the pins as held; the pending clear is not shown
-``ALARM`` read decoded in cycle U                 the pins held in U, before the update
+``ALARM`` read while a clear is pending           [3:0] the alarm state as held; the pending clear is not
+                                                  shown
+``ALARM`` read decoded in cycle U                 the alarm state held in U, before the update
 ``CONTROL`` read                                  [1] ``alarm_latch``, [0] evaluation enable
 ``CONTROL[0]`` cleared by a write decoded in U -  the update at U is made, since the edge that raised
 1 or U                                            ``pins_update`` had passed; pending clears end there
@@ -438,10 +472,11 @@ the synchronized reset of ``chip_regs`` is deasserted. Through the SPI port
 no access can be decoded in the first cycles after ``rst_n`` is released,
 because the SPI logic is armed only once ``spi_cs_n`` has been seen high
 (Landfall-CMC specification, section 3.1), and a read is issued only at
-the 16th rising edge of its frame. U is not visible at the pins when no
-pin changes. The cases at exact cycles are therefore verified by a unit
+the 16th rising edge of its frame. U is not visible at the pads when no
+pad changes. The cases at exact cycles are therefore verified by a unit
 testbench at the ports of ``chip_regs`` and ``alarm_log``, and the chip
-testbench checks the same rules through the pins and the SPI port.
+testbench checks the same rules through ``ALARM`` and, with
+``ALARM_MASK`` at 0, through the pads.
 
 A result that an update sets between a read of ``ALARM`` and the clear
 that software writes for it can be cleared at the next update without
@@ -449,5 +484,129 @@ having been read from ``ALARM``. Its record is always in the alarm log, so
 software that clears the bits it read as 1 and then reads ``LOG_DATA``
 loses no alarm. Software detects revision 1.2 by writing 1 to
 ``CONTROL[1]`` and reading it back, since revision 1.1 reads 0 there.
+Release 1.3 and later are told by ``CHIP_ID[7:0]`` (section 5.3).
 Software written for revision 1.1 that writes 1 to ``CONTROL[1]`` turns on
 the latching.
+
+6.2 Alarm-pin mask
+------------------
+
+Release 1.3 adds ``ALARM_MASK``, with bit i masking alarm pin i. A pin
+whose mask bit is 1 in the cycle of an update is 0 from the cycle after
+that update, while its bit of the alarm state goes on exactly as in
+section 6.1. The mask keeps the station receiver from acting on the alarm
+pins, for example while an antenna is serviced. ``ALARM_MASK[3:0]`` is
+read/write and reset to 0 by ``rst_n``. ``SOFT_RESET`` and the
+clock-activity hold do not change it. Bits [31:4] read 0, and writes to
+them change nothing.
+
+``ALARM`` reads the alarm state and not the pins. Station software must
+go on seeing, logging and clearing an alarm while its pin is masked, and
+a read of the pins would hide it. From the first update after the last
+write of ``ALARM_MASK``, pin i shows ``ALARM[i]`` AND NOT
+``ALARM_MASK[i]``. Between a mask write and that update the pins still
+show the alarm state through the mask held at the last update, which a
+read of ``ALARM_MASK`` no longer returns.
+
+The mask sits at the free address 0x0D rather than in the reserved bits
+``CONTROL[5:2]``. Software written for revision 1.2 may write all ones to
+``CONTROL``. The reserved bits ignore such a write, and ``CONTROL[1]``
+turns latching on (section 6.1). In ``CONTROL[5:2]`` the mask would take
+the same write and silence every alarm pin, whereas software that writes
+only the registers of revision 1.2 never writes 0x0D. Software that also
+writes unlisted addresses, for example to see them refused, writes the
+mask there and gets no ``access_error``. The address takes two more
+logic gates from the spare cells than the field in ``CONTROL`` would, for
+the decode of one more address and the change to ``access_error``
+(Landfall-CMC specification, section 8.4).
+
+Each pin is driven by a register of its own in ``alarm_log``
+(``alarm_pin``), which is loaded only at an update. At the update in
+cycle U, pin i takes bit i of the new alarm state AND NOT bit i of
+``ALARM_MASK`` as held in cycle U, and shows it from U + 1, so the pins
+still change at most once per update. A write of ``ALARM_MASK`` takes
+effect in its decode cycle, and the register holds the new value from the
+next cycle, as for every chip register (section 6.1). A mask write
+decoded in any cycle from the previous update cycle to U - 1 therefore
+acts at the update in U, and one decoded in U or after it acts at the
+next update. Clearing a mask bit follows the same rule. U is not visible
+at the pins when no pin changes, so the cases at exact cycles refer to
+the ports of ``chip_regs`` (``alarm_mask``) and ``alarm_log`` (``alarm``
+for the alarm state and ``alarm_pin`` for the pins), where U and the
+decode cycle are defined as in section 6.1.
+
+The outcome in each case where a mask write can meet an update, a clear,
+a reset or older software is given in the following table. U is the
+cycle of an update and U' the cycle of the next one, and pin i is the
+register that drives pad ``alarm[i]``.
+
+================================================  =========================================================
+Case                                              Outcome
+================================================  =========================================================
+bit i of ``ALARM_MASK`` set by a write decoded    taken at U: pin i is 0 from U + 1, and ``ALARM[i]``
+in U - 1                                          follows the alarm state as in section 6.1
+bit i of ``ALARM_MASK`` set by a write decoded    not taken at U: from U + 1 pin i shows bit i of the alarm
+in U                                              state as updated at U; pin i is 0 from U' + 1
+bit i of ``ALARM_MASK`` set by a write decoded    pin i keeps the value taken at U through U' and is 0 from
+in U + 1 to U' - 1                                U' + 1
+bit i of ``ALARM_MASK`` cleared by a write        taken at U: from U + 1 pin i shows bit i of the alarm
+decoded in U - 1                                  state as updated at U
+bit i of ``ALARM_MASK`` cleared by a write        not taken at U: pin i stays 0 through U'; from U' + 1 it
+decoded in U                                      shows bit i of the alarm state as updated at U'
+bit i of ``ALARM_MASK`` cleared by a write        pin i stays 0 through U'; from U' + 1 it shows bit i of
+decoded in U + 1 to U' - 1                        the alarm state as updated at U'
+``ALARM_MASK`` read                               [3:0] the mask held in the decode cycle, [31:4] 0; a
+                                                  write is read back from its decode cycle + 1
+``ALARM`` and ``ALARM_MASK`` read after a mask    ``ALARM_MASK`` returns the new mask, while pin i still
+write and before the next update                  shows bit i of the alarm state through the mask held at
+                                                  the last update
+held alarm (``alarm_latch`` 1, bit i of the       bit i stays held and ``ALARM[i]`` reads 1; pin i is 0
+alarm state held at 1) masked                     from the first update made with mask bit i at 1
+the same held alarm unmasked                      from the first update made with mask bit i at 0, pin i
+                                                  shows bit i of the alarm state again, which is 1 while
+                                                  the alarm is still held
+clear of bit i, and mask bit i cleared, both      both taken at U': from U' + 1 pin i shows the epoch's
+decoded in U to U' - 1, ``alarm_latch`` 1         result at U', and no alarm held while the pin was
+                                                  masked reaches it
+the same, with the clear of bit i decoded in U'   the clear is not taken at U', so pin i shows the held 1
+                                                  from U' + 1 and the clear is taken at the update after U'
+1 written to ``ALARM[i]`` while pin i is masked   acts on bit i of the alarm state as in section 6.1
+and ``alarm_latch`` is 1                          (pending, taken at the next update), and ``ALARM[i]``
+                                                  shows the effect; pin i stays 0 while masked
+1 written to ``ALARM[i]`` while pin i is masked   ignored as in section 6.1, nothing becomes pending, no
+and ``alarm_latch`` is 0                          ``access_error``; ``ALARM[i]`` shows each epoch's result
+                                                  and pin i stays 0
+``ALARM`` read while pin i is masked              [3:0] the alarm state without the mask, so ``ALARM[i]``
+                                                  can read 1 while pin i is 0
+``ALARM_MASK`` written while ``CONTROL[0]`` is 0  the register is written and read back from the decode
+and the evaluation has stopped (``CONTROL[0]``    cycle + 1, no ``access_error``; no update is made, so the
+cleared two or more cycles before the update)     pins and the alarm state hold; the first update after
+                                                  ``CONTROL[0]`` is set again uses the mask held in its
+                                                  cycle
+``rst_n``                                         mask, pin registers, alarm state, pending clears and
+                                                  ``alarm_latch`` are cleared at once; the pins are 0 and
+                                                  ``ALARM_MASK`` reads 0
+``SOFT_RESET[b]`` or the clock-activity hold      mask and pin registers are not reset; the pins follow the
+                                                  updates made during the reset, each with the mask held in
+                                                  its update cycle; an epoch whose band b results were cut
+                                                  off ends by timeout and sets bit 3 of the alarm state,
+                                                  which pin 3 shows unless masked
+access to ``ALARM_MASK`` in the first cycle       as in any other cycle: a write takes effect and a read
+after the reset of ``chip_regs`` is released      returns 0
+any access to chip address 0x0D                   served as ``ALARM_MASK``, ``STATUS.access_error`` is not
+                                                  set; a write changes [3:0] alone
+``CHIP_ID`` read                                  0x434D4313; software that compares all 32 bits with
+                                                  0x434D4301 refuses the chip (section 5.3)
+software written for revision 1.2 writes          as in revision 1.2: ``CONTROL`` reads 3 (evaluation and
+0xFFFFFFFF to ``CONTROL``                         latching on), ``ALARM_MASK`` stays 0 and the pins behave
+                                                  as in revision 1.2
+software written for revision 1.2 writes 0x0D     the write sets ``ALARM_MASK[3:0]`` without
+(refused in revision 1.2)                         ``access_error``; from the first update after it the
+                                                  pins whose bits it set are 0, until an update follows
+                                                  a write of 0 there
+``ALARM_MASK`` at 0, after ``rst_n`` or from the  every port behaves exactly as in revision 1.2, apart from
+first update made with it at 0                    an access to 0x0D (read as ``ALARM_MASK``, no
+                                                  ``access_error``), a read of ``CHIP_ID``, whose bits
+                                                  [7:0] read 0x13, and in ``scan_shift`` the length of
+                                                  chain 9 (Landfall-CMC specification, section 12)
+================================================  =========================================================

@@ -32,6 +32,15 @@ output_path = argument("output")
 threads = int(argument("threads", "4"))
 tile_um = float(argument("tile", "400"))
 
+# A metal-only change fills only the layers that it changed (layers=Metal2,
+# Via1 names are skipped) and takes the fill of every other layer, the
+# front-end fill included, unchanged from the earlier release (previous=GDS)
+refill = argument("layers", "all")
+previous_path = argument("previous", "")
+if refill != "all" and not previous_path:
+    fail("layers= needs previous= with the earlier release's filled GDS")
+refill = None if refill == "all" else set(refill.split(","))
+
 # ----------------------------------------------------------------------------
 # Fill rules (SG13G2 Layout Rules, 5.6, 5.9, 5.18, 5.23 and 5.26)
 # ----------------------------------------------------------------------------
@@ -244,6 +253,31 @@ def tiling(pitch, cut):
     return processor
 
 
+previous_top = None
+if refill is not None:
+    previous_layout = db.Layout()
+    previous_layout.read(previous_path)
+    if len(previous_layout.top_cells()) != 1:
+        fail(f"{previous_path} has {len(previous_layout.top_cells())} top cells, expected one")
+    previous_top = previous_layout.top_cells()[0]
+    if previous_layout.dbu != dbu:
+        fail(f"{previous_path} has another database unit")
+
+
+def kept(name):
+    return refill is not None and name not in refill
+
+
+def previous_fill(layer):
+    index = previous_layout.find_layer(layer, FILL_DATATYPE)
+    region = db.Region()
+    if index is not None:
+        region.insert(previous_top.shapes(index))
+    if region.is_empty():
+        fail(f"{previous_path} has no fill on layer {layer}")
+    return region
+
+
 def insert_fill(name, layer, region):
     index = layer_index(layer, FILL_DATATYPE)
     top.shapes(index).insert(region)
@@ -257,6 +291,9 @@ def insert_fill(name, layer, region):
 # ----------------------------------------------------------------------------
 
 step_start = time.time()
+front_kept = kept("Activ") and kept("GatPoly")
+if kept("Activ") != kept("GatPoly"):
+    fail("Activ and GatPoly are filled together")
 pitch = um(FRONT_PITCH)
 activ_grid = grid((0, 0, um(ACTIV_SQUARE), um(ACTIV_SQUARE)), pitch)
 gatpoly_grid = grid(tuple(um(value) for value in GATPOLY_BAR), pitch)
@@ -298,9 +335,13 @@ processor.queue("""
     var gatpoly_bad = gatpoly.space_check(gatpoly_space).edges() + gatpoly.width_check(2 * gatpoly_half).edges();
     _output(gatpoly_out, gatpoly.not_interacting(gatpoly_bad));
 """)
-processor.execute("front-end fill")
-insert_fill("Activ", ACTIV, activ_sink.region)
-insert_fill("GatPoly", GATPOLY, gatpoly_sink.region)
+if front_kept:
+    insert_fill("Activ kept", ACTIV, previous_fill(ACTIV))
+    insert_fill("GatPoly kept", GATPOLY, previous_fill(GATPOLY))
+else:
+    processor.execute("front-end fill")
+    insert_fill("Activ", ACTIV, activ_sink.region)
+    insert_fill("GatPoly", GATPOLY, gatpoly_sink.region)
 
 # ----------------------------------------------------------------------------
 # Metal1 to TopMetal2
@@ -310,6 +351,9 @@ no_metal_fill = flat(*NO_METAL_FILLER)
 empty = db.Region()
 for name, layer, clear, trans_clear, space, width, square, gap in METAL_FILL:
     step_start = time.time()
+    if kept(name):
+        insert_fill(name + " kept", layer, previous_fill(layer))
+        continue
     pitch = um(square + gap)
     metal_grid = grid((0, 0, um(square), um(square)), pitch)
     blocked = flat(layer, NOFILL_DATATYPE) + no_metal_fill + sram_layers.get(layer, empty)

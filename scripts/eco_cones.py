@@ -16,11 +16,13 @@ cone reads another set of sources (a decode that random values seldom
 reach, such as one register address, shows only there), or that only the
 new netlist has, is changed. A sink whose values agree but whose
 sources differ is then proved equal or different by the SMT solver z3,
-since synthesis may read a source redundantly in one netlist. Equal
+since synthesis may read a source redundantly in one netlist. Sinks named
+by --prove go to z3 even where values and sources agree, since a change
+that only one address of many bits reaches escapes random values. Equal
 values with equal sources do not prove equal logic: the sign-off's
 equivalence check of the finished layout against the new netlist does.
 
-    eco_cones.py --old OLD.v --new NEW.v --lib LIB... --report R.txt --tcl ECO.tcl
+    eco_cones.py --old OLD.v --new NEW.v --lib LIB... --report R.txt --tcl ECO.tcl [--prove REGEX]
 """
 
 import argparse
@@ -499,6 +501,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--prefix", default="eco12_")
+    parser.add_argument("--prove", default=None)
     arguments = parser.parse_args()
 
     cells, sequential = read_liberty(arguments.lib)
@@ -520,6 +523,8 @@ def main():
             changed.append(sink)
         elif new.support(net) != old.support(old_sinks[sink]):
             suspects.append((sink, old_sinks[sink], net))
+        elif arguments.prove and re.search(arguments.prove, sink):
+            suspects.append((sink, old_sinks[sink], net))
     import os
     different, checks, answers = prove_equal(old, new, suspects, os.path.dirname(os.path.abspath(arguments.report)))
     changed = sorted(changed + different)
@@ -540,7 +545,8 @@ def main():
         channel.write("sinks dropped: %d\n" % len(dropped))
         for sink in dropped:
             channel.write("  dropped %s\n" % sink)
-        channel.write("sinks with equal values and other sources, proved by z3: %d\n" % len(checks))
+        channel.write("sinks with equal values and other sources%s, proved by z3: %d\n" %
+                      (" or named by --prove" if arguments.prove else "", len(checks)))
         for (sink, _, _), answer in zip(checks, answers):
             channel.write("  %s %s\n" % ("equal" if answer == "unsat" else "different", sink))
         channel.write("sinks changed: %d\n" % len(changed))

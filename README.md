@@ -155,6 +155,18 @@ listed in the following table.
 | Spare flip-flops have their clocks tied low, so the timer reports them as unclocked registers, and the scan trace, floorplan check and skew script count them apart by their names (`spare_*`) | sign-off's `constrained` check passes with them; the scan trace and the floorplan check still fail on their broken-chain bad inputs, and a non-spare sink with no clock still fails the skew script |
 | Sign-off does not see antenna breaks on nets across a band's edge (the band's abstract has no antenna areas) | diodes beside every band input and every gate a band output drives; a stricter copy of the kit's antenna deck found no marker on the chip GDS of run 36, run once as a probe, not seen to fail on a bad input |
 
+## Release 1.3 in progress
+
+Release 1.3 (the alarm-pin mask at 0x0D and the metal revision 0x13 in
+`CHIP_ID[7:0]`, specification revision 1.3) is **not signed off and not
+released**. The RTL and documents are written (`eco/rtl_1_3.patch`,
+doc/interface.rst section 6.2, review rows M1 to M12), and the metal-only
+ECO on the 1.2 chip runs (`make cmc_chip-rel13`), but its layout still
+misses slow-corner setup by 2.72 ns on 7 endpoints (runs/eco_1_3.rst,
+run F). No 1.3 sign-off, bench run on the 1.3 RTL or release step has
+been made. The band stays at 1.2: its own layout gives no marker with
+the kit's extra DRC rules.
+
 ## Tools
 
 The sign-off is the installed `signoff` command, which the project needs
