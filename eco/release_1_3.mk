@@ -76,7 +76,7 @@ rel13-cones: rel13-synth rel12-synth
 REL13_PATCH       := $(BUILD)/rel13/patch
 REL13_SPARES      := $(BUILD)/rel13/spares
 REL13_SPARE_TYPES := sg13g2_(nand2_1|nor2_1|inv_2|mux2_1|xor2_1|buf_2)
-REL13_CRITICAL    := ^(read_data_next|read_data_patched|access_error_next|access_error_patched|alarm_next|alarm_pin_next)
+REL13_CRITICAL    := ^(read0_n|read1_or|read_keep|read0_patched|read1_or_patched|read_keep_patched|access_error_next|access_error_patched|alarm_next|alarm_pin_next)
 REL13_MACRO_LEFS  := $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 .PHONY: rel13-patch rel13-spares

@@ -9,7 +9,8 @@ writes the layout commands that wire the spares in.
 Each patch cell goes to the free spare of its type nearest to the cells that
 it connects to. Distance is Manhattan, plus the detour round a row of macros
 (the layout's blocks, found in its DEF) that lies between two points with
-no gap above or below them. The assignment is repeated with the places found, and then
+no gap above or below them. Cells that the ports file places by hand keep
+their spares. The assignment is repeated with the places found, and then
 improved by swapping cells of one type and moving them to free spares while
 the total half-perimeter length of the patch's nets falls. Nets on the ports
 that --critical names (those late in the clock cycle) count ten times, and a
@@ -61,8 +62,9 @@ def read_patch(path):
 
 
 def read_ports(path):
-    """Port bindings {port: (kind, where)} and new registers {name: module}."""
-    bindings, registers = {}, {}
+    """Port bindings {port: (kind, where)}, new registers {name: module} and
+    cells placed by hand {cell: spare}."""
+    bindings, registers, placed = {}, {}, {}
     for number, line in enumerate(open(path), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
@@ -70,11 +72,15 @@ def read_ports(path):
         words = line.split()
         if words[0] == "register" and len(words) == 3:
             registers[words[1]] = words[2]
+        elif words[0] == "place" and len(words) == 3:
+            if words[2] in placed.values():
+                fail("%s:%d: spare %s is placed twice" % (path, number, words[2]))
+            placed[words[1]] = words[2]
         elif len(words) == 3 and words[1] in ("source", "named", "net", "sink", "q", "d", "pad"):
             bindings[words[0]] = (words[1], words[2])
         else:
             fail("%s:%d: cannot read '%s'" % (path, number, line))
-    return bindings, registers
+    return bindings, registers, placed
 
 
 def read_def_nets(path):
@@ -194,8 +200,9 @@ def half_perimeter(points):
 
 
 class Mapping:
-    def __init__(self, instances, ports, bindings, registers, components, critical=None, weight=10.0):
+    def __init__(self, instances, ports, bindings, registers, components, critical=None, weight=10.0, placed=None):
         self.components = components
+        self.placed = dict(placed or {})
         self.named = []
         self.weights = defaultdict(lambda: 1.0)
         if critical:
@@ -236,6 +243,13 @@ class Mapping:
         for master in self.spares:
             self.spares[master].sort(key=lambda name: tuple(int(part) if part.isdigit() else part
                                                             for part in SPARE.match(name).groups()))
+        for member, spare in self.placed.items():
+            if member not in self.masters:
+                fail("placed cell %s is not in the patch" % member)
+            if spare not in components or not SPARE.match(spare):
+                fail("placed cell %s names no spare %s" % (member, spare))
+            if components[spare][0] != self.masters[member]:
+                fail("placed cell %s is %s, spare %s is %s" % (member, self.masters[member], spare, components[spare][0]))
         self.registers = registers
         self.bindings = bindings
         self.clusters = {}
@@ -281,8 +295,8 @@ class Mapping:
         return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
     def assign(self):
-        members = sorted(self.masters)
-        places = {}
+        members = sorted(name for name in self.masters if name not in self.placed)
+        places = {member: self.components[spare][1:] for member, spare in self.placed.items()}
         for _ in range(10):
             for member in members:
                 place = self.wanted(member, places, required=False)
@@ -290,8 +304,8 @@ class Mapping:
                     places[member] = place
         chosen = {}
         for _ in range(5):
-            chosen = {}
-            taken = set()
+            chosen = dict(self.placed)
+            taken = set(self.placed.values())
             order = sorted(members, key=lambda member: -len([net for net, mem in self.nets.items()
                                                               if member in mem and self.anchors[net]]))
             for member in order:
@@ -353,7 +367,7 @@ def main():
     arguments = parser.parse_args()
 
     instances, ports = read_patch(arguments.patch)
-    bindings, registers = read_ports(arguments.ports)
+    bindings, registers, placed = read_ports(arguments.ports)
     components = read_def(arguments.layout)
     sizes = {}
     for path in arguments.macro_lef:
@@ -362,7 +376,7 @@ def main():
     for name, (master, x, y) in components.items():
         if master in sizes:
             MACROS.append((x, y, x + sizes[master][0], y + sizes[master][1]))
-    mapping = Mapping(instances, ports, bindings, registers, components, arguments.critical)
+    mapping = Mapping(instances, ports, bindings, registers, components, arguments.critical, placed=placed)
 
     # A named net is drawn to its driver
     nets = read_def_nets(arguments.layout) if mapping.named else None
