@@ -33,6 +33,10 @@ endef
 # The layout tool takes OpenROAD's command line, scripts and make flow
 PNR_EXE := /usr/local/bin/laypnr
 
+# The router's own option for metal-only stages: its antenna cure at the
+# end of detailed routing uses metal bridges alone and adds no diode
+METAL_ROUTE_OPTIONS := -bridge_antennas
+
 # $(1) script, $(2) log: one batch session
 define PNR_RUN
 $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
@@ -139,6 +143,7 @@ unit-tests:
 	  echo "dump writer unit bench passed a spoiled reference"; exit 1; fi
 	@echo "dump writer unit bench fails on a spoiled reference, as it must"
 	@$(MAKE) --no-print-directory unit-alarm-latch
+	@$(MAKE) --no-print-directory unit-alarm-mask
 
 # Release 1.2's latched alarm pins at exact cycles, on the patched sources
 UNIT_LATCH_FILES = $(addprefix $(REL12_SRC)/rtl/,cmc_sync.v chip_regs.v alarm_log.v) tests/unit/alarm_latch_tb.sv
@@ -153,6 +158,20 @@ unit-alarm-latch: rel12-sources
 	  +bad_reference > $(BUILD)/unit/latch_bad.log 2>&1; then \
 	  echo "alarm latch unit bench passed a spoiled reference"; exit 1; fi
 	@echo "alarm latch unit bench fails on a spoiled reference, as it must"
+
+# Release 1.3's alarm-pin mask at exact cycles, on the patched sources
+UNIT_MASK_FILES = $(addprefix $(REL13_SRC)/rtl/,cmc_sync.v chip_regs.v alarm_log.v) tests/unit/alarm_mask_tb.sv
+
+.PHONY: unit-alarm-mask
+unit-alarm-mask: rel13-sources
+	@mkdir -p $(BUILD)/unit
+	$(SIM_EXE) sim -I$(REL13_SRC)/rtl $(UNIT_MASK_FILES) --top alarm_mask_tb --seed 1 \
+	  > $(BUILD)/unit/mask.log 2>&1 || { tail -20 $(BUILD)/unit/mask.log; exit 1; }
+	@tail -1 $(BUILD)/unit/mask.log
+	@if $(SIM_EXE) sim -I$(REL13_SRC)/rtl $(UNIT_MASK_FILES) --top alarm_mask_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/mask_bad.log 2>&1; then \
+	  echo "alarm mask unit bench passed a spoiled reference"; exit 1; fi
+	@echo "alarm mask unit bench fails on a spoiled reference, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
@@ -172,9 +191,11 @@ SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
 BAND_NETLIST := $(call routed_views,cmc_band)/cmc_band.v
 CHIP_NETLIST := $(call routed_views,cmc_chip)/cmc_chip.v
 
-# The chip's RTL of the routed release: release 1.2 runs the patched sources
-FOUR_STATE_RTL = $(if $(filter rel12,$(ROUTED)),$($(REL12_CHIP)_RTL),$(cmc_chip_RTL))
-FOUR_STATE_INCLUDE = $(if $(filter rel12,$(ROUTED)),$(REL12_SRC)/rtl,rtl)
+# The chip's RTL of the routed release: releases 1.2 and 1.3 run their
+# patched sources
+FOUR_STATE_RTL = $(if $(filter rel13,$(ROUTED)),$($(REL13_CHIP)_RTL),$(if $(filter rel12,$(ROUTED)),$($(REL12_CHIP)_RTL),$(cmc_chip_RTL)))
+FOUR_STATE_INCLUDE = $(if $(filter rel13,$(ROUTED)),$(REL13_SRC)/rtl,$(if $(filter rel12,$(ROUTED)),$(REL12_SRC)/rtl,rtl))
+FOUR_STATE_SOURCES = $(if $(filter rel13,$(ROUTED)),rel13-sources,$(if $(filter rel12,$(ROUTED)),rel12-sources))
 
 # Four states from X, with the cells' specify blocks off
 SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1
@@ -257,7 +278,7 @@ $(SIM_CHECK_RUN) -I$(FOUR_STATE_INCLUDE) -Itb --timescale 1ps/1ps tb/four_state_
 endef
 
 # The chip's RTL with the kit's SRAM models, then the routed netlists
-four-state: $(BAND_NETLIST) $(CHIP_NETLIST) $(if $(filter rel12,$(ROUTED)),rel12-sources)
+four-state: $(BAND_NETLIST) $(CHIP_NETLIST) $(FOUR_STATE_SOURCES)
 	@mkdir -p $(SIM_CHECKS)
 	@[ -n "$(FOUR_STATE_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
 	@echo "chip RTL:"
@@ -266,7 +287,7 @@ four-state: $(BAND_NETLIST) $(CHIP_NETLIST) $(if $(filter rel12,$(ROUTED)),rel12
 	@$(call FOUR_STATE_SIM,$(CHIP_NETLIST) $(BAND_NETLIST),,$(SIM_CHECKS)/four_state_gate.log)
 
 # An alarm pin forced unknown after reset must fail both runs
-four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST) $(if $(filter rel12,$(ROUTED)),rel12-sources)
+four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST) $(FOUR_STATE_SOURCES)
 	@mkdir -p $(SIM_CHECKS)
 	@[ -n "$(FOUR_STATE_RTL)" ] || { echo "four-state: no source list of the chip"; exit 1; }
 	@if $(call FOUR_STATE_SIM,$(FOUR_STATE_RTL),+unknown_alarm_at=20000,$(SIM_CHECKS)/four_state_rtl_bad.log); then \
