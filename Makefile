@@ -42,11 +42,24 @@ all:
 # Routed layouts that the project's checks and the hand-off read
 # ----------------------------------------------------------------------------
 
-# rel12: release 1.2, the ECOs of eco/release_1_2.mk on the 1.1 databases;
-# eco: release 1.1, the timing ECO of eco/eco.mk on the 1.0 databases; base:
-# release 1.0's databases as the layout flow builds them
-ROUTED ?= rel12
-ifeq ($(ROUTED),rel12)
+# rel13: release 1.3, the metal-only ECO of eco/release_1_3.mk on the 1.2
+# chip, with the band of release 1.2; rel12: release 1.2, the ECOs of
+# eco/release_1_2.mk on the 1.1 databases; eco: release 1.1, the timing ECO
+# of eco/eco.mk on the 1.0 databases; base: release 1.0's databases as the
+# layout flow builds them. A level's own LEVEL_ROUTED_* values stand before
+# the release's.
+ROUTED ?= rel13
+ifeq ($(ROUTED),rel13)
+ROUTED_DIR     := rel13/handoff
+ROUTED_VARIANT := rel13
+ROUTED_GDS_DIR := $(BUILD)/cmc_chip/rel13/gds
+ROUTED_SUFFIX  := _1_3
+ROUTED_TARGET  := rel13-handoff
+cmc_band_ROUTED_DIR     := rel12/handoff
+cmc_band_ROUTED_VARIANT := rel12
+cmc_band_ROUTED_SUFFIX  := _1_2
+cmc_band_ROUTED_TARGET  := rel12-handoff
+else ifeq ($(ROUTED),rel12)
 ROUTED_DIR     := rel12/handoff
 ROUTED_VARIANT := rel12
 ROUTED_GDS_DIR := $(BUILD)/cmc_chip/rel12/gds
@@ -65,12 +78,14 @@ ROUTED_GDS_DIR := $(BUILD)/cmc_chip/gds
 ROUTED_SUFFIX  :=
 ROUTED_TARGET  := handoff
 else
-$(error ROUTED is rel12, eco or base)
+$(error ROUTED is rel13, rel12, eco or base)
 endif
 # $(1) level: its routed views, databases and sign-off report
-routed_views   = $(BUILD)/$(1)/$(ROUTED_DIR)
-routed_results = $(abspath $(BUILD)/$(1)/orfs)/results/ihp-sg13g2/$(1)/$(ROUTED_VARIANT)
-routed_report  = $(BUILD)/signoff/$(1)$(ROUTED_SUFFIX)/report.json
+routed_views   = $(BUILD)/$(1)/$(or $($(1)_ROUTED_DIR),$(ROUTED_DIR))
+routed_results = $(abspath $(BUILD)/$(1)/orfs)/results/ihp-sg13g2/$(1)/$(or $($(1)_ROUTED_VARIANT),$(ROUTED_VARIANT))
+routed_suffix  = $(or $($(1)_ROUTED_SUFFIX),$(ROUTED_SUFFIX))
+routed_target  = $(or $($(1)_ROUTED_TARGET),$(ROUTED_TARGET))
+routed_report  = $(BUILD)/signoff/$(1)$(call routed_suffix,$(1))/report.json
 
 include tools/tools.mk
 
@@ -372,7 +387,21 @@ ci:
 # then the project's own checks, each with its failing bad input. The flat
 # timing with the fill held at ground misses slow setup and fails here, as a
 # listed miss
-ifeq ($(ROUTED),rel12)
+ifeq ($(ROUTED),rel13)
+# Release 1.3: releases 1.0, 1.1 and 1.2 rebuilt to their own digests, the
+# metal-only ECO of release 1.3 on the 1.2 chip, the sign-off of the band
+# (unchanged, its 1.2 configuration) and of the 1.3 chip, and the project's
+# checks on the 1.3 chip with the 1.2 band
+SIGNOFF_STEPS := eco-base-check eco-base-check-bad rel11-check rel11-check-bad rel12-check rel12-check-bad \
+                 cmc_band-rel12-signoff cmc_chip-rel13-signoff rel13-mutants unit-alarm-latch unit-alarm-mask \
+                 cmc_band-rel12-equiv-routed \
+                 cmc_band-rel12-check-routed cmc_band-check-bad cmc_chip-rel13-check-routed cmc_chip-check-bad \
+                 scan-shift scan-shift-bad four-state four-state-bad \
+                 cmc_chip-flat-timing cmc_chip-flat-timing-bad cmc_chip-skew cmc_chip-skew-bad \
+                 cmc_band-rel12-hold-bad cmc_chip-rel13-hold-bad cmc_band-view-check cmc_band-view-check-bad \
+                 cmc_chip-figures cmc_chip-figures-bad cmc_chip-fill-timing cmc_chip-fill-timing-bad \
+                 hold-report
+else ifeq ($(ROUTED),rel12)
 # Release 1.2: releases 1.0 and 1.1 rebuilt to their own digests, the ECOs of
 # release 1.2 on them, their sign-off at both levels and the project's checks
 # on the 1.2 layouts

@@ -1,5 +1,5 @@
 # ============================================================================
-# metal_round.tcl: hold repair with spare buffers, metal only
+# metal_round.tcl: hold or setup repair with spare buffers, metal only
 # ============================================================================
 #
 # Times a routed database at one corner and mode with the wires extracted in
@@ -102,6 +102,127 @@ foreach inst [$block getInsts] {
     }
 }
 eco_note "free spare buffers: [llength $free]"
+
+# Free spare inverters, for setup rounds: two in one cluster act as a buffer
+set free_inverters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_inv_[0-9]+$} [$inst getName]]} continue
+    set input [[find_iterm $inst A] getNet]
+    if {$input ne "NULL" && [regexp {^spare_[0-9]+_(low|high)_[0-9]+$} [$input getName]]} {
+        lappend free_inverters $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Setup: a spare buffer behind the slowest driver of each late path
+# ----------------------------------------------------------------------------
+
+# With META_SETUP_MARGIN the round mends setup instead of hold: on the worst
+# path to each endpoint below the margin, the driver with the longest delay
+# that has a free spare buffer within META_SETUP_NEAR um hands all its loads
+# to that buffer, so that the buffer drives the long wire; where no buffer is
+# that near, two free spare inverters of one cluster serve as one
+if {[info exists ::env(META_SETUP_MARGIN)] && $::env(META_SETUP_MARGIN) ne ""} {
+    set margin $::env(META_SETUP_MARGIN)
+    set near [expr {[eco_env META_SETUP_NEAR] * 1000}]
+    set count 0
+    set buffered {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-9}]] {
+        set endpoint [get_full_name [$path pin]]
+        set slack [expr {[$path slack] * 1e9}]
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
+            }
+            set previous $arrival
+        }
+        set chosen ""
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay pin_name
+            if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin]} continue
+            set driver [find_inst $inst_name]
+            set output [find_iterm $driver $pin]
+            set net [$output getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $buffered [$net getName]] >= 0} continue
+            set best ""
+            foreach candidate $free {
+                set gap [distance $candidate $driver]
+                if {$gap <= $near && ($best eq "" || $gap < $best_gap)} {
+                    set best $candidate
+                    set best_gap $gap
+                }
+            }
+            if {$best ne ""} {
+                set chosen [list $delay $net [list $best] $best_gap]
+                break
+            }
+            set pairs [dict create]
+            foreach candidate $free_inverters {
+                set gap [distance $candidate $driver]
+                if {$gap <= $near} {
+                    regexp {^spare_([0-9]+)_} [$candidate getName] -> cluster
+                    dict lappend pairs $cluster [list $gap $candidate]
+                }
+            }
+            set best_pair ""
+            dict for {cluster members} $pairs {
+                if {[llength $members] < 2} continue
+                set members [lsort -real -index 0 $members]
+                set gap [lindex $members 1 0]
+                if {$best_pair eq "" || $gap < $best_gap} {
+                    set best_pair [list [lindex $members 0 1] [lindex $members 1 1]]
+                    set best_gap $gap
+                }
+            }
+            if {$best_pair ne ""} {
+                set chosen [list $delay $net $best_pair $best_gap]
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            eco_note [format "setup %s: slack %+.4f ns, no driver on its path has a free spare buffer near" $endpoint $slack]
+            continue
+        }
+        lassign $chosen delay net cells best_gap
+        lappend buffered [$net getName]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set input $net
+        foreach cell $cells {
+            set free [lsearch -all -inline -not -exact $free $cell]
+            set free_inverters [lsearch -all -inline -not -exact $free_inverters $cell]
+            set output [odb::dbNet_create $block eco13_setup_[eco_env META_MODE]_[eco_env META_CORNER]_$count]
+            incr count
+            rewire [find_iterm $cell A] $input
+            rewire [find_iterm $cell [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] $output
+            set input $output
+        }
+        foreach iterm $loads {
+            rewire $iterm $input
+        }
+        set names {}
+        foreach cell $cells {
+            lappend names [$cell getName]
+        }
+        eco_note [format "setup %s: slack %+.4f ns, driver of %s (%.3f ns) behind spare %s %s (%.1f um), %d loads" \
+            $endpoint $slack [$net getName] $delay [expr {[llength $cells] == 1 ? "buffer" : "inverters"}] \
+            [join $names ", "] [expr {$best_gap / 1000.0}] [llength $loads]]
+    }
+    eco_note "spare cells for setup: $count"
+    if {[dict size [cell_state]] != [dict size $cells_before]} {
+        eco_fail "the cell count changed"
+    }
+    source [file join [file dirname [info script]] metal_route.tcl]
+    exit 0
+}
 
 set margin [eco_env META_HOLD_MARGIN]
 set endpoints {}

@@ -6,6 +6,10 @@
 # its start and global_route -start_incremental called then. Needs META_NET_LAYERS,
 # META_ROUTE_ITERATIONS, META_DRC, META_OUT, ECO_MIN_LAYER and ECO_MAX_LAYER.
 
+# Options of the router's own for this step (META_ROUTE_OPTIONS, from the
+# tools' make include): the antenna cure may use metal bridges alone
+set route_options [expr {[info exists ::env(META_ROUTE_OPTIONS)] ? $::env(META_ROUTE_OPTIONS) : ""}]
+
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
@@ -36,7 +40,7 @@ set_net_routing -layers [eco_env META_NET_LAYERS] [get_nets $names]
 
 global_route -end_incremental
 detailed_route -output_drc [eco_env META_DRC] -droute_end_iter [eco_env META_ROUTE_ITERATIONS] \
-    -bottom_routing_layer [eco_env ECO_MIN_LAYER] -top_routing_layer [eco_env ECO_MAX_LAYER] -verbose 1
+    -bottom_routing_layer [eco_env ECO_MIN_LAYER] -top_routing_layer [eco_env ECO_MAX_LAYER] -verbose 1 {*}$route_options
 
 # A marker that names only nets whose wires this ECO left alone lies in the
 # start database's wiring, which sign-off judged; one on a changed net stops
@@ -79,7 +83,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 10
     detailed_route -output_drc [eco_env META_DRC] -droute_end_iter [eco_env META_ROUTE_ITERATIONS] \
-        -bottom_routing_layer [eco_env ECO_MIN_LAYER] -top_routing_layer [eco_env ECO_MAX_LAYER] -verbose 1
+        -bottom_routing_layer [eco_env ECO_MIN_LAYER] -top_routing_layer [eco_env ECO_MAX_LAYER] -verbose 1 {*}$route_options
 }
 check_markers
 set antennas [check_antennas]

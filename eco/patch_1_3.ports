@@ -79,6 +79,11 @@ read_keep_patched[3]     sink      _19261_/B1
 read_keep_patched[4]     sink      _19291_/B1
 access_error_patched     sink      u_chip_regs.access_error$_DFFE_PP0P_/D
 
+pin_0                    pad       u_pad_ring.u_pad_alarm_0/c2p
+pin_1                    pad       u_pad_ring.u_pad_alarm_1/c2p
+pin_2                    pad       u_pad_ring.u_pad_alarm_2/c2p
+pin_3                    pad       u_pad_ring.u_pad_alarm_3/c2p
+
 # The address terms beside the address registers (6), the late stages on
 # the clusters beside the decode (7) and the read-data registers (8), whose slack leaves no room for a longer wire. The mask
 # registers and their enables lie in the clusters next to the chip

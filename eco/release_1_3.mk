@@ -125,7 +125,7 @@ cmc_chip-rel13: cmc_chip-rel12 rel13-spares
 	@{ md5sum $(cmc_chip_REL12_RESULTS)/6_final.odb $(cmc_chip_REL12_RESULTS)/6_final.sdc $(cmc_chip_SDC) \
 	    $(REL13_SPARES)/spares.tcl eco/metal_eco.tcl $(REL13_LIBS); \
 	   echo "threads $(THREADS) scan $(REL13_SCAN_AFTER) nets $(REL13_NET_LAYERS) buffer $(REL13_BUFFER_UM) $(REL13_BUFFER_NEAR_UM)"; \
-	   echo "rounds $(REL13_ROUNDS) step $(REL13_HOLD_STEP) iterations $(REL13_ROUTE_ITERATIONS) cuts $(ECO_CUT_RESISTANCE) scale $(ECO_CAP_SCALE_slow) $(ECO_CAP_SCALE_fast)"; \
+	   echo "route options $(METAL_ROUTE_OPTIONS)"; echo "rounds $(REL13_ROUNDS) step $(REL13_HOLD_STEP) near $(REL13_SETUP_NEAR_UM) iterations $(REL13_ROUTE_ITERATIONS) cuts $(ECO_CUT_RESISTANCE) scale $(ECO_CAP_SCALE_slow) $(ECO_CAP_SCALE_fast)"; \
 	   md5sum eco/metal_round.tcl eco/metal_route.tcl eco/metal_common.tcl $(call rel12_libs,cmc_chip,fast); \
 	   echo "layers $(cmc_chip_ECO_LAYERS) $(cmc_chip_ECO_ADJUSTMENTS) $(cmc_chip_REL12_FLOW_VARS)"; } \
 	  > $(cmc_chip_REL13_DIR)/inputs.new
@@ -155,10 +155,14 @@ cmc_chip-rel13: cmc_chip-rel12 rel13-spares
 	mv $(cmc_chip_REL13_DIR)/inputs.new $(cmc_chip_REL13_DIR)/inputs.md5
 	@ls -l $(cmc_chip_REL13_RESULTS)/6_final.odb $(cmc_chip_REL13_RESULTS)/6_final.gds
 
-# Hold rounds, each corner:mode:hold margin, with spare buffers alone. A
+# Rounds, each corner:mode:margin, or corner:mode:margin:setup, with spare
+# buffers alone. A setup round puts a spare buffer within REL13_SETUP_NEAR_UM
+# of the slowest driver of each late path, where the router lengthened a
+# 1.2 wire; a hold round chains spare buffers in front of the endpoint. A
 # spare buf_2 and its wires delay by about 0.08 ns at the fast corner.
-REL13_ROUNDS    := fast:func:0.02 fast:scan_shift:0.02 fast:func:0.02
+REL13_ROUNDS    := slow:func:0.05:setup fast:func:0.02 fast:scan_shift:0.02 fast:func:0.02
 REL13_HOLD_STEP := 0.08
+REL13_SETUP_NEAR_UM := 60
 
 # The router's repair passes on the changed nets
 REL13_ROUTE_ITERATIONS := 64
@@ -169,25 +173,152 @@ REL13_ROUTE_ITERATIONS := 64
 rel13-round:
 	@META_IN=$(REL13_IN) META_OUT=$(REL13_STEM).odb META_CORNER=$(word 1,$(subst :, ,$(REL13_SPEC))) \
 	  META_MODE=$(word 2,$(subst :, ,$(REL13_SPEC))) META_HOLD_MARGIN=$(word 3,$(subst :, ,$(REL13_SPEC))) META_HOLD_STEP=$(REL13_HOLD_STEP) \
+	  $(if $(filter setup,$(word 4,$(subst :, ,$(REL13_SPEC)))),META_SETUP_MARGIN=$(word 3,$(subst :, ,$(REL13_SPEC))) META_SETUP_NEAR=$(REL13_SETUP_NEAR_UM)) \
 	  META_LIBS="$(call rel12_libs,cmc_chip,$(word 1,$(subst :, ,$(REL13_SPEC))))" META_SDC=$(abspath $(cmc_chip_SDC)) \
 	  ECO_CAP_SCALE=$(ECO_CAP_SCALE_$(word 1,$(subst :, ,$(REL13_SPEC)))) ECO_CUT_RESISTANCE="$(ECO_CUT_RESISTANCE)" \
-	  META_NET_LAYERS=$(REL13_NET_LAYERS) META_ROUTE_ITERATIONS=$(REL13_ROUTE_ITERATIONS) \
+	  META_NET_LAYERS=$(REL13_NET_LAYERS) META_ROUTE_ITERATIONS=$(REL13_ROUTE_ITERATIONS) META_ROUTE_OPTIONS="$(METAL_ROUTE_OPTIONS)" \
 	  META_REPORT=$(REL13_STEM).txt META_DRC=$(REL13_STEM).drc $(call REL12_ROUTING,cmc_chip) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call PNR_RUN,eco/metal_round.tcl,$(REL13_STEM).log)
 
 rel13-metal:
 	@META_IN=$(REL13_IN) META_OUT=$(REL13_STEM).odb META_LIBS="$(REL13_LIBS)" \
 	  META_SPARES=$(abspath $(REL13_SPARES))/spares.tcl META_SCAN_AFTER='$(REL13_SCAN_AFTER)' \
-	  META_NET_LAYERS=$(REL13_NET_LAYERS) META_ROUTE_ITERATIONS=$(REL13_ROUTE_ITERATIONS) META_BUFFER_UM=$(REL13_BUFFER_UM) META_BUFFER_NEAR_UM=$(REL13_BUFFER_NEAR_UM) META_REPORT=$(REL13_STEM).txt META_DRC=$(REL13_STEM).drc \
+	  META_NET_LAYERS=$(REL13_NET_LAYERS) META_ROUTE_ITERATIONS=$(REL13_ROUTE_ITERATIONS) META_ROUTE_OPTIONS="$(METAL_ROUTE_OPTIONS)" META_BUFFER_UM=$(REL13_BUFFER_UM) META_BUFFER_NEAR_UM=$(REL13_BUFFER_NEAR_UM) META_REPORT=$(REL13_STEM).txt META_DRC=$(REL13_STEM).drc \
 	  $(call REL12_ROUTING,cmc_chip) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call PNR_RUN,eco/metal_eco.tcl,$(REL13_STEM).log)
 
-# Hand-off views of the 1.3 chip
+# Hand-off views of the 1.3 chip. A file is replaced only when its content
+# changes, so that a sign-off reading the folder is not disturbed by a
+# rebuild that changes nothing.
 cmc_chip-rel13-handoff: cmc_chip-rel13
-	@rm -rf $(cmc_chip_REL13_HANDOFF) && mkdir -p $(cmc_chip_REL13_HANDOFF)
-	@python3 scripts/gds_dates.py $(cmc_chip_REL13_RESULTS)/6_final.gds $(cmc_chip_REL13_HANDOFF)/cmc_chip.gds
-	@cp $(cmc_chip_REL13_RESULTS)/6_final.def $(cmc_chip_REL13_HANDOFF)/cmc_chip.def
-	@cp $(cmc_chip_REL13_RESULTS)/6_final.v $(cmc_chip_REL13_HANDOFF)/cmc_chip.v
-	@cp $(cmc_chip_REL13_RESULTS)/6_final.spef $(cmc_chip_REL13_HANDOFF)/cmc_chip.spef
-	@cp $(cmc_chip_SDC) $(cmc_chip_REL13_HANDOFF)/cmc_chip.sdc
-	@ls $(cmc_chip_REL13_HANDOFF)
+	@mkdir -p $(cmc_chip_REL13_HANDOFF)
+	@python3 scripts/gds_dates.py $(cmc_chip_REL13_RESULTS)/6_final.gds $(cmc_chip_REL13_HANDOFF)/cmc_chip.gds.new > /dev/null
+	@cp $(cmc_chip_REL13_RESULTS)/6_final.def $(cmc_chip_REL13_HANDOFF)/cmc_chip.def.new
+	@cp $(cmc_chip_REL13_RESULTS)/6_final.v $(cmc_chip_REL13_HANDOFF)/cmc_chip.v.new
+	@cp $(cmc_chip_REL13_RESULTS)/6_final.spef $(cmc_chip_REL13_HANDOFF)/cmc_chip.spef.new
+	@cp $(cmc_chip_SDC) $(cmc_chip_REL13_HANDOFF)/cmc_chip.sdc.new
+	@cd $(cmc_chip_REL13_HANDOFF) && for file in cmc_chip.gds cmc_chip.def cmc_chip.v cmc_chip.spef cmc_chip.sdc; do \
+	  if cmp -s $$file.new $$file; then rm $$file.new; else mv $$file.new $$file; echo "rel13: hand-off $$file written"; fi; \
+	done
+
+# Hold buffers of the 1.3 chip at each corner and mode: the ECO adds no
+# cell, so the share is 1.2's, measured again on the 1.3 database
+.PHONY: cmc_chip-rel13-hold cmc_chip-rel13-hold-bad cmc_chip-rel13-check-routed cmc_chip-rel13-signoff
+cmc_chip-rel13-hold: cmc_chip-rel13-handoff
+	@for corner in slow fast; do for mode in $(cmc_chip_MODES); do \
+	  HOLD_LIBS="$(call rel12_libs,cmc_chip,$$corner)" HOLD_CORNER=$$corner HOLD_MODE=$$mode \
+	  HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_ODB=$(cmc_chip_REL13_RESULTS)/6_final.odb \
+	  HOLD_SPEF=$(cmc_chip_REL13_HANDOFF)/cmc_chip.spef HOLD_SDC=$(cmc_chip_SDC) HOLD_PATTERN='hold*' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call PNR_RUN,flow/scripts/hold_buffers.tcl,$(cmc_chip_REL13_DIR)/hold_$${corner}_$$mode.log) || exit 1; \
+	  grep "^hold:" $(cmc_chip_REL13_DIR)/hold_$${corner}_$$mode.log; \
+	done; done
+
+# The hold-buffer check must fail when the limit is below the chip's own share
+cmc_chip-rel13-hold-bad: cmc_chip-rel13-handoff
+	@if HOLD_LIBS="$(call rel12_libs,cmc_chip,slow)" HOLD_CORNER=slow HOLD_MODE=func \
+	  HOLD_LIMIT_PCT=0.01 HOLD_ODB=$(cmc_chip_REL13_RESULTS)/6_final.odb HOLD_SPEF=$(cmc_chip_REL13_HANDOFF)/cmc_chip.spef \
+	  HOLD_SDC=$(cmc_chip_SDC) HOLD_PATTERN='hold*' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit flow/scripts/hold_buffers.tcl \
+	  > $(cmc_chip_REL13_DIR)/hold_bad.log 2>&1; then \
+	  echo "hold-buffer check passed a share over its limit"; exit 1; fi
+	@grep "^hold:" $(cmc_chip_REL13_DIR)/hold_bad.log
+
+# The floorplan targets held to the 1.3 routed layout
+cmc_chip-rel13-check-routed: cmc_chip-rel13-handoff
+	@mkdir -p $(BUILD)/cmc_chip/def && cp $(cmc_chip_REL13_HANDOFF)/cmc_chip.def $(BUILD)/cmc_chip/def/routed_rel13.def
+	$(call FLOORPLAN_CHECK,cmc_chip,routed_rel13)
+
+# The 1.3 sign-off, figures recorded in runs/signoff.csv. Its [frozen] table
+# starts from the 1.2 hand-off DEF, and it reads the band's 1.2 views.
+cmc_chip-rel13-signoff: cmc_chip-rel13-handoff cmc_chip-rel13-hold cmc_chip-rel13-gds cmc_chip-rel12-handoff \
+                        $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib rel13-sources
+	signoff run signoff/cmc_chip_1_3.toml -j $(SIGNOFF_JOBS) --record
+
+# Picture of the routed 1.3 chip, and of the spine with the spares that the
+# ECO used marked
+.PHONY: cmc_chip-rel13-picture rel13-spares-picture
+cmc_chip-rel13-picture: cmc_chip-rel13-handoff
+	PICTURE_DEF=$(cmc_chip_REL13_HANDOFF)/cmc_chip.def PICTURE_PNG=$(cmc_chip_REL13_DIR)/routed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(patsubst $(cmc_band_VIEWS)/%,$(cmc_band_REL12_HANDOFF)/%,$(cmc_chip_LEFS))" \
+	PICTURE_SIZE=800 openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(cmc_chip_REL13_DIR)/routed_picture.log 2>&1 || { tail -20 $(cmc_chip_REL13_DIR)/routed_picture.log; exit 1; }
+
+rel13-spares-picture: cmc_chip-rel13-handoff
+	python3 scripts/spares_picture.py --def $(cmc_chip_REL13_HANDOFF)/cmc_chip.def --spares $(REL13_SPARES)/spares.tcl \
+	  --stage-report $(cmc_chip_REL13_DIR)/stages/metal.txt \
+	  --macro-lef $(REL13_MACRO_LEFS) --output $(cmc_chip_REL13_DIR)/spares.png
+
+# ----------------------------------------------------------------------------
+# Bench, mutants and the 1.2 digests
+# ----------------------------------------------------------------------------
+
+# The chip's bench checks on the 1.3 sources, in place of those on the 1.2
+# sources. Its netlist simulations take the band's 1.2 routed netlist.
+.PHONY: rel13-bench rel13-mutants
+rel13-bench: rel13-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
+	signoff run signoff/cmc_chip_1_3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/cmc_chip_1_3.bench
+
+# Mutants drawn in the two changed modules alone
+rel13-mutants: rel13-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
+	signoff run signoff/cmc_chip_1_3_mutants.toml --only mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/cmc_chip_1_3_mutants
+
+CI_TARGETS := $(filter-out rel12-bench rel12-mutants,$(CI_TARGETS)) rel13-bench rel13-mutants
+
+# The 1.3 ECO starts from the 1.2 databases, which the 1.2 ECOs rebuild from
+# the 1.1 databases: their digests, and the 1.2 chip GDS's, must be the
+# release's (recorded in the 1.2 hand-off manifests)
+REL12_DIGESTS := eco/release_1_2.md5
+
+.PHONY: rel12-check rel12-check-bad
+rel12-check: cmc_band-rel12-handoff cmc_chip-rel12-gds
+	@md5sum --check $(REL12_DIGESTS)
+
+# A digest that differs in one digit must fail, on the files that
+# rel12-check has built
+rel12-check-bad:
+	@for file in $$(awk '{ print $$2 }' $(REL12_DIGESTS)); do \
+	  [ -f $$file ] || { echo "1.2 check: $$file is not built; run rel12-check first"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/rel13
+	@awk 'NR == 3 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	  $(REL12_DIGESTS) > $(BUILD)/rel13/release_1_2_bad.md5
+	@if md5sum --check --quiet $(BUILD)/rel13/release_1_2_bad.md5 2>/dev/null; then \
+	  echo "1.2 check passed a wrong digest"; exit 1; fi
+	@md5sum --check $(BUILD)/rel13/release_1_2_bad.md5 2>&1 | grep FAILED
+
+# ----------------------------------------------------------------------------
+# The chip's sealed and filled GDS of release 1.3
+# ----------------------------------------------------------------------------
+
+# The seal ring is drawn as in release 1.2. Only the metal layers that the
+# ECO changes are filled again; every other layer's fill, the front end's
+# included, is taken unchanged from the filled 1.2 GDS.
+CHIP_REL13_GDS_DIR    := $(BUILD)/cmc_chip/rel13/gds
+REL13_FILL_LAYERS     := Metal2,Metal3,Metal4,Metal5,TopMetal1
+CHIP_REL13_GDS_INPUTS  = $(cmc_chip_REL13_RESULTS)/6_final.odb $(cmc_chip_REL13_RESULTS)/6_final.def \
+                         $(cmc_chip_REL13_RESULTS)/6_final.gds $(CHIP_REL12_GDS_DIR)/filled.gds \
+                         $(KIT_KLAYOUT)/tech/scripts/sealring.py scripts/chip_fill.py scripts/gds_dates.py
+
+.PHONY: cmc_chip-rel13-gds
+cmc_chip-rel13-gds: cmc_chip-rel13 cmc_chip-rel12-gds
+	@mkdir -p $(CHIP_REL13_GDS_DIR)
+	@{ md5sum $(CHIP_REL13_GDS_INPUTS); echo "threads $(THREADS) layers $(REL13_FILL_LAYERS)"; } > $(CHIP_REL13_GDS_DIR)/inputs.new
+	@if [ -f $(CHIP_REL13_GDS_DIR)/cmc_chip.gds ] && \
+	    cmp -s $(CHIP_REL13_GDS_DIR)/inputs.new $(CHIP_REL13_GDS_DIR)/inputs.md5; then \
+	  rm $(CHIP_REL13_GDS_DIR)/inputs.new; echo "gds: sealed and filled 1.3 GDS up to date"; exit 0; fi; \
+	set -- $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
+	  $(cmc_chip_REL13_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT_RUN) $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd input=$(abspath $(cmc_chip_REL13_RESULTS))/6_final.gds -rd output=$(abspath $(CHIP_REL13_GDS_DIR))/sealed.gds \
+	  -rd width=$$2 -rd height=$$1 > $(CHIP_REL13_GDS_DIR)/sealring.log 2>&1 \
+	  || { tail -20 $(CHIP_REL13_GDS_DIR)/sealring.log; exit 1; }; \
+	klayout -b -r scripts/chip_fill.py -rd input=$(abspath $(CHIP_REL13_GDS_DIR))/sealed.gds \
+	  -rd output=$(abspath $(CHIP_REL13_GDS_DIR))/filled.gds -rd threads=$(THREADS) \
+	  -rd layers=$(REL13_FILL_LAYERS) -rd previous=$(abspath $(CHIP_REL12_GDS_DIR))/filled.gds \
+	  > $(CHIP_REL13_GDS_DIR)/fill.log 2>&1 || { tail -20 $(CHIP_REL13_GDS_DIR)/fill.log; exit 1; }; \
+	python3 scripts/gds_dates.py $(abspath $(CHIP_REL13_GDS_DIR))/filled.gds $(abspath $(CHIP_REL13_GDS_DIR))/cmc_chip.gds \
+	  && mv $(CHIP_REL13_GDS_DIR)/inputs.new $(CHIP_REL13_GDS_DIR)/inputs.md5
+	@ls -l $(CHIP_REL13_GDS_DIR)/cmc_chip.gds

@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # The routed views are those of the layouts that ROUTED names (Makefile).
 cmc_band_HANDOFF_GDS   := $(call routed_views,cmc_band)/cmc_band.gds
 cmc_chip_HANDOFF_GDS   := $(ROUTED_GDS_DIR)/cmc_chip.gds
-cmc_chip_HANDOFF_NEEDS := $(if $(filter rel12,$(ROUTED)),cmc_chip-rel12-gds,$(if $(filter eco,$(ROUTED)),cmc_chip-eco-gds,cmc_chip-gds))
+cmc_chip_HANDOFF_NEEDS := $(if $(filter rel13,$(ROUTED)),cmc_chip-rel13-gds,$(if $(filter rel12,$(ROUTED)),cmc_chip-rel12-gds,$(if $(filter eco,$(ROUTED)),cmc_chip-eco-gds,cmc_chip-gds)))
 
 # $(1) level, $(2) corner in capitals: the Liberty files of the routed level's
 # macros and partitions at that corner
-routed_libs = $(if $(filter rel12,$(ROUTED)),$($(1)_REL12_$(2)_LIBS),$(if $(filter eco,$(ROUTED)),$($(1)_ECO_$(2)_LIBS),$($(1)_$(2)_LIBS)))
+routed_libs = $(if $(filter rel12 rel13,$(ROUTED)),$($(1)_REL12_$(2)_LIBS),$(if $(filter eco,$(ROUTED)),$($(1)_ECO_$(2)_LIBS),$($(1)_$(2)_LIBS)))
 
 # The chip's sign-off judges the band's views too
 cmc_band_HANDOFF_READERS := cmc_chip
@@ -26,7 +26,7 @@ cmc_band_HANDOFF_READERS := cmc_chip
 # were written in, all in one folder with a manifest
 define handoff_views
 .PHONY: $(1)-handoff-views
-$(1)-handoff-views: $(1)-$(ROUTED_TARGET) $$($(1)_HANDOFF_NEEDS)
+$(1)-handoff-views: $(1)-$(call routed_target,$(1)) $$($(1)_HANDOFF_NEEDS)
 	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 	@cp $$($(1)_HANDOFF_GDS) $(HANDOFF_DIR)/$(1)/$(1).gds
@@ -47,7 +47,7 @@ $(1)-handoff-views: $(1)-$(ROUTED_TARGET) $$($(1)_HANDOFF_NEEDS)
 	@if [ -f $(HANDOFF_DIR)/$(1)/$(1)_view.sdc ] && \
 	    grep -q "^set_driving_cell" $(HANDOFF_DIR)/$(1)/$(1)_view.sdc; then \
 	  echo "handoff: the timing views were written with driving cells on the inputs"; exit 1; fi
-	@python3 scripts/handoff_manifest.py --level $(1) --name $(1)$(ROUTED_SUFFIX) --folder $(HANDOFF_DIR)/$(1) \
+	@python3 scripts/handoff_manifest.py --level $(1) --name $(1)$(call routed_suffix,$(1)) --folder $(HANDOFF_DIR)/$(1) \
 	  --database $(call routed_results,$(1))/6_final.odb \
 	  $$(foreach reader,$(1) $$($(1)_HANDOFF_READERS),--report $$(call routed_report,$$(reader))) \
 	  --runs runs/signoff.csv --rules-dir $(PLATFORM_DIR) \
