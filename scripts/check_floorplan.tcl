@@ -556,7 +556,8 @@ proc chain_next {start} {
     return ""
 }
 
-# Spare flip-flops stay off the chains until a change takes them into use
+# Spare flip-flops stay off the chains until a change takes them into use;
+# those that a change wired in are counted with the chains
 set spare_patterns [expr {[dict exists $targets spares] ? [dict get $targets spares] : {}}]
 set scan_flops 0
 set spare_flops 0
@@ -567,7 +568,12 @@ foreach inst $cells {
         incr scan_flops
         foreach pattern $spare_patterns {
             if {[string match $pattern [$inst getName]]} {
-                incr spare_flops
+                # a spare is in use once its D pin has left its cluster's tie net
+                set d [$inst findITerm D]
+                set d_net [expr {$d eq "NULL" ? "NULL" : [$d getNet]}]
+                if {$d_net eq "NULL" || [regexp {^spare_[0-9]+_(low|high)_[0-9]+$} [$d_net getName]]} {
+                    incr spare_flops
+                }
                 break
             }
         }
