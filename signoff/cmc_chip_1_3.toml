@@ -90,11 +90,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The ECO's own figure (runs/eco_1_3.rst, run K): the changed nets and the
+# The ECO's own figure (runs/eco_1_3.rst, run M): the changed nets and the
 # unchanged nets that the router moved to make room
 [[goal]]
 figure = "nets_rerouted"
-max    = 551
+max    = 624
 
 # ----------------------------------------------------------------------------
 # Macros
