@@ -248,8 +248,8 @@ the documents.
      - A read returns the value held in its decode cycle, so a read in U
        returns the pins before the update.
      - Unit testbench alarm_latch_tb checks every read against its cycle-
-       level reference; no run forces a read into the update cycle, so
-       the case is not tested on its own.
+       level reference; since release 1.3 the chip run ``cases_1_2``
+       reads ``ALARM`` decoded in U - 1, U and U + 1 (4, 4, 0).
    * - L4
      - ambiguity
      - The rows for a clear and for ``alarm_latch`` written in U said
@@ -288,16 +288,23 @@ the documents.
      - A write decoded in U - 1 or U leaves the update at U; one decoded
        in U - 2 or earlier stops the evaluation before it, and the pins
        and pending clears hold.
-     - Not tested: both benches keep CONTROL[0] at 1 around the update.
-       Listed open.
+     - Chip run ``cases_1_2`` (release 1.3): ``CONTROL[0]`` cleared by
+       writes decoded from U - 3 to U + 1 with a pin held and its clear
+       pending; the update at U is made from U - 1 on. The decode offsets
+       are placed relative to the measured clear switch, not absolutely
+       (the unit benches place them absolutely).
    * - L9
      - ambiguity
      - The soft-reset row did not say what happens to the epoch whose
        results from band b are cut off.
      - That epoch ends by timeout and sets pin 3, which is then held; the
        clock-activity hold acts the same.
-     - Chip run alarm_latch (soft reset during a held alarm); the clock-
-       activity hold during a held alarm is not tested.
+     - Chip run alarm_latch (soft reset during a held alarm); chip run
+       ``cases_1_2`` (release 1.3): the clock-activity hold of band 1
+       during a held alarm with a clear pending. The cut-off epoch that
+       ends by timeout is not forced: the bench cannot time the hold
+       against the band's last result (the divided clock's phase is not
+       visible at a port), and its model has no timeout path.
    * - L10
      - error
      - The row for an access after ``held`` falls said that the pins are
@@ -340,8 +347,9 @@ the documents.
        software writing ``CONTROL[1]`` were not stated.
      - Reserved bits read 0 and writes to them change nothing; software
        that wrote 1 to ``CONTROL[1]`` turns latching on.
-     - Chip run spi_frames (CONTROL written with all ones reads 3);
-       writes to the reserved bits of ALARM are not tested on their own.
+     - Chip run spi_frames (CONTROL written with all ones reads 3); chip
+       run ``cases_1_2`` (release 1.3): ones written to ``ALARM[31:4]``
+       clear nothing and read 0.
    * - L16
      - ambiguity
      - Software had no way to tell revision 1.2 from 1.1.

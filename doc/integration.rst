@@ -517,3 +517,32 @@ specification, section 8.4). The integrator's view changes as follows
 - The figures of section 11 are from the 1.0 layout; ``make
   cmc_chip-figures`` writes them on the 1.2 layouts, and the release run
   of 1.2 committed its output as runs/integration_figures_1_2.txt.
+
+15 Release 1.3
+==============
+
+Release 1.3 adds the alarm-pin mask (``ALARM_MASK`` at 0x0D) and the
+metal revision in ``CHIP_ID[7:0]`` (Landfall-CMC ports, registers and
+formats, sections 5.3 and 6.2) as a metal-only change of the chip: every
+base layer of the 1.2 chip stays as released (Landfall-CMC release 1.3
+notes).
+
+- Registers. ``ALARM_MASK`` (0x0D, rw, reset 0 by ``rst_n`` only): a 1 in
+  bit i holds alarm pin i at 0 from the next epoch update on. ``ALARM``
+  still reads the unmasked state. ``CHIP_ID`` reads 0x434D4313; releases
+  1.0 to 1.2 read 0x434D4301. With the mask at 0 the ports behave as in
+  release 1.2.
+- Band. The band is that of release 1.2, byte for byte: its views, LEF and
+  GDS are unchanged.
+- Chip layout. No cell is added, removed, moved or resized; the change
+  uses 58 of the spine's spare gates, 8 spare flip-flops and 17 further
+  spare buffers and inverters. The changed masks are Via1 to Via4, Metal2
+  to Metal5, TopVia1 and TopMetal1, filled again; the other masks and the
+  seal ring are those of 1.2.
+- Scan. The eight new registers join chain 9, which holds 1,584
+  flip-flops (1,576 in 1.2); the other nine chains are unchanged (3,715 in
+  each band chain, 1,571 in chain 8). The longest chain, and so the shift
+  time, is unchanged.
+- The figures of section 11 are from the 1.0 layout; ``make
+  cmc_chip-figures`` writes them on the 1.3 layout, and the release run of
+  1.3 committed its output as runs/integration_figures_1_3.txt.

@@ -246,7 +246,7 @@ cmc_chip-rel13-picture: cmc_chip-rel13-handoff
 
 rel13-spares-picture: cmc_chip-rel13-handoff
 	python3 scripts/spares_picture.py --def $(cmc_chip_REL13_HANDOFF)/cmc_chip.def --spares $(REL13_SPARES)/spares.tcl \
-	  --stage-report $(cmc_chip_REL13_DIR)/stages/metal.txt \
+	  --stage-report $(cmc_chip_REL13_DIR)/stages/metal.txt $(wildcard $(cmc_chip_REL13_DIR)/stages/round_*.txt) \
 	  --macro-lef $(REL13_MACRO_LEFS) --output $(cmc_chip_REL13_DIR)/spares.png
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,10 @@
 """Draws the band of the chip that holds the spare clusters: the SRAM macros
 in grey, every other placed cell as a faint dot, the spare cells that a
 metal-only ECO left unused in blue, the spares that it wired in red and the
-spare buffers that its routing took in orange. Each cluster gets a tick mark
+spare buffers and inverters that its stage and rounds took in orange. Each cluster gets a tick mark
 under it, counted from the left in the bottom row and again in the top row.
 
-    spares_picture.py --def ROUTED.def --spares SPARES.tcl [--stage-report METAL.txt]
+    spares_picture.py --def ROUTED.def --spares SPARES.tcl [--stage-report STAGE.txt ...]
                       [--macro-lef LEF...] --output OUT.png [--scale UM_PER_PIXEL]
 """
 
@@ -55,9 +55,10 @@ def used_spares(spares_path, stage_report):
     if not used:
         fail("no spare_cell or spare_register line in " + spares_path)
     buffers = set()
-    if stage_report:
-        for line in open(stage_report):
-            buffers.update(re.findall(r"behind spare buffer (spare_\d+_buf_\d+)", line))
+    for path in stage_report or []:
+        for line in open(path):
+            if "behind spare" in line:
+                buffers.update(re.findall(r"spare_\d+_(?:buf|inv)_\d+", line))
     return used, buffers
 
 
@@ -78,7 +79,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True)
-    parser.add_argument("--stage-report", default=None)
+    parser.add_argument("--stage-report", nargs="*", default=[])
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--output", required=True)
     parser.add_argument("--scale", type=float, default=2.0)
