@@ -230,9 +230,11 @@ cmc_chip-rel13-check-routed: cmc_chip-rel13-handoff
 	$(call FLOORPLAN_CHECK,cmc_chip,routed_rel13)
 
 # The 1.3 sign-off, figures recorded in runs/signoff.csv. Its [frozen] table
-# starts from the 1.2 hand-off DEF, and it reads the band's 1.2 views.
+# starts from the 1.2 hand-off DEF, it reads the band's 1.2 views, and its
+# equivalence and gate-level checks read the 1.3 RTL's synthesis, which the
+# cone comparison builds.
 cmc_chip-rel13-signoff: cmc_chip-rel13-handoff cmc_chip-rel13-hold cmc_chip-rel13-gds cmc_chip-rel12-handoff \
-                        $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib rel13-sources
+                        $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib rel13-sources rel13-cones
 	signoff run signoff/cmc_chip_1_3.toml -j $(SIGNOFF_JOBS) --record
 
 # Picture of the routed 1.3 chip, and of the spine with the spares that the
