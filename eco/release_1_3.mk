@@ -267,7 +267,11 @@ rel13-mutants: rel13-sources $(cmc_band_REL12_HANDOFF)/cmc_band_slow.lib
 	signoff run signoff/cmc_chip_1_3_mutants.toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/cmc_chip_1_3_mutants
 
-CI_TARGETS := $(filter-out rel12-bench rel12-mutants,$(CI_TARGETS)) rel13-bench rel13-mutants
+# CI runs the 1.3 bench in place of the 1.2 one. The mutants drawn in the
+# changed modules alone (rel13-mutants) run in make signoff only: the
+# bench's own sign-off run draws mutants over the whole chip, and the
+# second draw would take CI over its 30 minutes
+CI_TARGETS := $(filter-out rel12-bench rel12-mutants,$(CI_TARGETS)) rel13-bench
 
 # The 1.3 ECO starts from the 1.2 databases, which the 1.2 ECOs rebuild from
 # the 1.1 databases: their digests, and the 1.2 chip GDS's, must be the
