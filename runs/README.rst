@@ -645,6 +645,61 @@ run 6, and the sign-off's standard-cell area after it.
      - 0 counted
      - .
      - extra_drc_1_2.txt
+   * - 57
+     - 4b55a58
+     - band, 1.2 configuration, release 1.3's ``make signoff``
+     - SIGNOFF PASS
+     - func +0.246
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 864,259 um2
+     - eco_1_3.rst
+   * - 58
+     - 4b55a58
+     - chip, 1.3 (run M layout), release 1.3's ``make signoff``
+     - SIGNOFF FAIL: ``equiv``, ``size``, ``gatesim`` found no 1.3 synthesis netlist; the other 28 checks passed
+     - func +0.033
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_3.rst
+   * - 59
+     - 187061e
+     - chip, 1.3, the step again with the netlist built, same build folder
+     - SIGNOFF PASS
+     - func +0.033
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_3.rst
+   * - 60
+     - 4b55a58
+     - band, run 57's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.246
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 864,259 um2
+     - eco_1_3.rst
+   * - 61
+     - 187061e
+     - chip, run 59's database, ``--release``
+     - SIGNOFF PASS
+     - func +0.033
+     - 0
+     - +0.071
+     - .
+     - 0
+     - 381,938 um2
+     - eco_1_3.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
@@ -672,3 +727,14 @@ their own output folders; runs 52 and 53 are the release's clean ``make
 signoff``, and 54 and 55 its ``--release`` runs, in the release
 checkout. The routed chip of release 1.2 is shown in
 cmc_chip_routed_1_2.png.
+
+Runs 57 to 61 are release 1.3's, in a clean checkout with its own build
+folder: 57 and 58 its ``make signoff`` from an empty folder, 59 the chip's
+sign-off step run again after its missing prerequisite was added, 60 and
+61 the ``--release`` runs (started while run 59 ran, with their own output
+folders). The ECO's trials A to M, each judged by ``signoff run --only
+slack,electrical,clocks``, and a whole sign-off of run M's layout in the
+working checkout (all checks passed but ``levels``, which found an older
+band trial's report, and ``record``, which was not asked for) are in
+eco_1_3.rst. The routed chip of release 1.3 is shown in
+cmc_chip_routed_1_3.png, and its spine's spares in cmc_chip_spares_1_3.png.

@@ -100,10 +100,14 @@ TopMetal1, so the changed masks are Via1 to Via4, Metal2 to Metal5, TopVia1
 and TopMetal1. TopVia2 and TopMetal2 are unchanged (sign-off's frozen
 layers), and so are all base layers (sign-off's ``base_layers``). New Via1
 cuts land on cell pins, so sign-off's DEF compare counts their Metal1 pads
-as Metal1 changes; the project's mask compare of the GDS
-(``scripts/gds_layers.py``) decides whether the Metal1 mask changes. Only
-the changed metal layers are filled again; the seal ring is drawn as in
-1.2.
+as Metal1 changes; the project's mask compare of the sealed and filled
+1.2 and 1.3 GDS files (``scripts/gds_layers.py``, build/rel13/masks) finds
+the Metal1 mask equal (711 pads differ as shapes, XOR 0.000 um2) and every
+other difference on the allowed layers: Via1 to Via4, Metal2 to Metal5,
+TopVia1 and TopMetal1, fill included (XOR from 14 um2 on Via1 to 4,064 um2
+on Metal5). That compare was run once, on this layout, and not seen to
+fail on a bad input. Only the changed metal layers are filled again; the
+seal ring is drawn as in 1.2.
 
 Runs
 ====
@@ -157,7 +161,11 @@ that follow found no endpoint below their margin of 0.02 ns at the fast
 corner.
 
 Run M's timing-only sign-off: setup +0.033 ns (slow func), hold +0.071 ns,
-slews, loads, clock slew and skew pass at every corner and mode.
+slews, loads, clock slew and skew pass at every corner and mode. Run M's
+layout is the one that release 1.3 signs off: the release's ``make
+signoff`` rebuilt it byte for byte (DEF MD5 147f066c, GDS 0fdd9c50,
+database 9dacbedf), and runs 59 (recorded) and 61 (``--release``) gave
+SIGNOFF PASS on it (runs/README.rst).
 
 Open
 ====

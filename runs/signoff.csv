@@ -69,6 +69,20 @@ cmc_chip_1_2,setup_slack_ns,0.153457
 cmc_chip_1_2,synth_cells,16014
 cmc_chip_1_2,timed_endpoints,19719
 cmc_chip_1_2,wire_length_um,1.87459e+06
+cmc_chip_1_3,cell_area_um2,381938
+cmc_chip_1_3,core_area_um2,1.04082e+07
+cmc_chip_1_3,die_area_um2,1.56238e+07
+cmc_chip_1_3,excepted_endpoints,13160
+cmc_chip_1_3,exceptions,17
+cmc_chip_1_3,hold_slack_ns,0.071198
+cmc_chip_1_3,max_delays_ns,22.519
+cmc_chip_1_3,multicycles,3
+cmc_chip_1_3,period_ns,7.519
+cmc_chip_1_3,power_mw,73.3132
+cmc_chip_1_3,setup_slack_ns,0.032762
+cmc_chip_1_3,synth_cells,16035
+cmc_chip_1_3,timed_endpoints,19767
+cmc_chip_1_3,wire_length_um,1.90256e+06
 cmc_chip_eco,cell_area_um2,371166
 cmc_chip_eco,core_area_um2,1.04082e+07
 cmc_chip_eco,die_area_um2,1.56238e+07

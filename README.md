@@ -11,28 +11,35 @@ each satellite across bands and tests code-carrier divergence, and three
 SRAMs for the cross-band histories and the alarm log. Eleven SRAMs are
 used in all.
 
-![Routed chip, release 1.2](runs/cmc_chip_routed_1_2.png)
+![Routed chip, release 1.3](runs/cmc_chip_routed_1_3.png)
 
-Release 1.2 is commit 7ecd32e (tag `v1.2`). It adds latched alarm pins
-(`CONTROL[1]` is `alarm_latch`, and `ALARM` is ro/w1c: Landfall-CMC ports,
-registers and formats, section 6.1) as a functional ECO on the routed chip
-of release 1.1 (commit 9d14284, tag `v1.1`), and spare cells in both
-levels for a later metal-only change. From a clean checkout of 7ecd32e
-with an empty build folder, `make signoff` rebuilt releases 1.0 and 1.1
-to their own digests, applied the 1.2 ECOs (`eco/release_1_2.mk`) and gave
-SIGNOFF PASS on the band's 1.2 configuration (run 52) and then on the
-chip's (run 53), and every project check after them passed (30 of 30 steps, 99 min), the flat timing with the chip's metal fill included. Both levels then gave SIGNOFF PASS with
-`--release` (band run 54, chip run 55). Only SIGNOFF PASS counts as signed off.
+Release 1.3 is tag `v1.3`; its sign-off runs were made at commits 4b55a58 (band, and the `make signoff`) and 187061e (chip), and the commits after them change only records and documents. It adds the alarm-pin mask
+(`ALARM_MASK` at 0x0D) and the metal revision in `CHIP_ID[7:0]` (0x13;
+Landfall-CMC ports, registers and formats, sections 5.3 and 6.2) as a
+metal-only ECO on the routed chip of release 1.2 (commit 7ecd32e, tag
+`v1.2`): no cell of the 1.2 chip is added, removed, moved or resized, and
+the new function is built from the spine's spare cells by wiring alone
+(runs/eco_1_3.rst, spares in runs/cmc_chip_spares_1_3.png). The band is
+that of release 1.2, byte for byte. From a clean checkout with an empty
+build folder, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 to their own
+digests (1.2's band and chip databases and chip GDS included), applied the
+1.3 ECO (`eco/release_1_3.mk`), gave SIGNOFF PASS on the band's 1.2
+configuration (run 57) and ran every project check on the 1.3 layout: 32
+of 33 steps passed in 107 min. The chip's sign-off step failed there
+(run 58), because it did not build the 1.3 RTL's synthesis that its
+`equiv`, `size` and `gatesim` checks read; with that prerequisite added
+(commit 187061e), the step, run again in the same build folder, gave
+SIGNOFF PASS (run 59). Both levels then gave SIGNOFF PASS with `--release`
+(band run 60, chip run 61). Only SIGNOFF PASS counts as signed off.
 
-The RTL and bench changes are patches (`eco/rtl_1_2.patch`,
-`eco/bench_1_2.patch`) that make applies to a copy, so `rtl/`, `tb/` and
-`model/` keep the 1.0 sources. The changed logic cones were found by
-comparing the 1.0 and the patched netlists sink by sink (random
-simulation, and the SMT solver z3 where the sources differed) and copied
-into the 1.1 chip database; every 1.1 cell kept its place. The release
-notes are in [doc/release_notes_1_2.rst](doc/release_notes_1_2.rst) (1.1:
+The RTL and bench changes are patches (`eco/rtl_1_3.patch`,
+`eco/bench_1_3.patch`, after those of 1.2) that make applies to a copy, so
+`rtl/`, `tb/` and `model/` keep the 1.0 sources. The release notes are in
+[doc/release_notes_1_3.rst](doc/release_notes_1_3.rst) (1.2:
+[doc/release_notes_1_2.rst](doc/release_notes_1_2.rst), 1.1:
 [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst), 1.0:
-[doc/release_notes.rst](doc/release_notes.rst)), the ECO record in
+[doc/release_notes.rst](doc/release_notes.rst)), the ECO records in
+[runs/eco_1_3.rst](runs/eco_1_3.rst) and
 [runs/eco_1_2.rst](runs/eco_1_2.rst), and the runs in
 [runs/README.rst](runs/README.rst).
 
@@ -41,36 +48,37 @@ notes are in [doc/release_notes_1_2.rst](doc/release_notes_1_2.rst) (1.1:
 The following table compares the specification's targets with the
 measured figures. Timing is sign-off's, on extracted parasitics with 5%
 OCV and the kit's cell Liberty, at the slow corner (1.08 V, 125 C) for
-setup and the worst corner for hold. Runs 52 and 53 are release 1.2's
-`make signoff` (recorded), runs 54 and 55 its `--release` runs on the same
-databases; the project's checks ran in the same `make signoff` on the 1.2
-layouts. Figures of 1.1 are in its release notes.
+setup and the worst corner for hold. Runs 57 and 59 are release 1.3's
+`make signoff` (recorded: the band's 1.2 configuration, the chip's 1.3
+one), runs 60 and 61 its `--release` runs on the same databases; the
+project's checks ran in the same `make signoff` on the 1.3 chip and the
+1.2 band. Figures of 1.2 are in its release notes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, band | 7.519 ns, slack >= 0 | setup +0.246 ns, hold +0.040 ns | runs 52 and 54, 7ecd32e |
-| Core clock, func, chip | 7.519 ns, slack >= 0 | setup +0.153 ns, hold +0.071 ns | runs 53 and 55, 7ecd32e |
-| Core clock, scan_shift | 40 ns | band setup +0.826 ns, hold +0.019 ns; chip setup +1.372 ns, hold +0.071 ns | runs 52 to 55, 7ecd32e |
-| Flat timing across the hierarchy | slack >= 0, both modes, slow and fast | worst setup +0.270 ns (slow func), worst hold +0.019 (fast scan_shift) ns; with the metal fill held at ground +0.137 ns and +0.034 ns | run 53's `make signoff`, 7ecd32e |
-| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.61 (5.22 to the lockup latches in shift) ns, sample clocks 2.37 ns, spi_sck 2.61 ns | run 53's `make signoff`, 7ecd32e |
-| Skew, core_clk chip-wide, both modes | at most 0.7 ns | 0.424 ns in both modes (slow), 0.223 ns (fast) | run 53's `make signoff`, 7ecd32e |
-| Skew, each sample clock | at most 0.6 ns | 0.186 ns (slow), 0.101 ns (fast) | run 53's `make signoff`, 7ecd32e |
-| Clock-pin slew, typical | at most 150 ps | band 63 ps, chip 96 ps | runs 52 to 55, 7ecd32e |
-| Hold buffers | under 8% of cell area | band 0.42% , chip 4.36%, at both corners and modes | run 53's `make signoff`, 7ecd32e |
-| Band size | 38,000 cells planned at 6 channels | 37,716 logic cells and 855 spares (39,742 after synthesis) | runs 52 and 54, 7ecd32e |
-| Spine size | 13,000 cells | 14,980 logic cells and 456 spares (16,045 after synthesis of the patched RTL) | runs 53 and 55, 7ecd32e |
-| Spare cells | about 1 to 2% of cell area (plan, specification section 8.4) | band 855 cells, 1.44%; spine 456 cells, 1.75% | runs 52 and 53, 7ecd32e |
+| Core clock, func, band | 7.519 ns, slack >= 0 | setup +0.246 ns, hold +0.040 ns (band of 1.2, unchanged) | runs 57 and 60, 4b55a58 |
+| Core clock, func, chip | 7.519 ns, slack >= 0 | setup +0.033 ns, hold +0.071 ns (1.2: +0.153, +0.071) | runs 59 and 61, 187061e |
+| Core clock, scan_shift | 40 ns | band setup +0.826 ns, hold +0.019 ns; chip setup +1.374 ns, hold +0.071 ns | runs 57 to 61, 4b55a58 |
+| Flat timing across the hierarchy | slack >= 0, both modes, slow and fast | worst setup +0.270 ns (slow func), worst hold +0.019 ns (fast scan_shift); with the metal fill held at ground +0.137 ns and +0.034 ns | release 1.3's `make signoff`, 4b55a58 |
+| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.61 (5.22 to the lockup latches in shift) ns, sample clocks 2.37 ns, spi_sck 2.61 ns | release 1.3's `make signoff`, 4b55a58 |
+| Skew, core_clk chip-wide, both modes | at most 0.7 ns | 0.427 ns in both modes (slow), 0.223 ns (fast) | release 1.3's `make signoff`, 4b55a58 |
+| Skew, each sample clock | at most 0.6 ns | 0.186 ns (slow), 0.101 ns (fast) | release 1.3's `make signoff`, 4b55a58 |
+| Clock-pin slew, typical | at most 150 ps | band 63 ps, chip 97 ps (1.2: 96 ps) | runs 57 to 61, 4b55a58 |
+| Hold buffers | under 8% of cell area | band 0.42%, chip 4.36%, at both corners and modes (the ECO adds no cell) | release 1.3's `make signoff`, 4b55a58 |
+| Band size | 38,000 cells planned at 6 channels | 37,716 logic cells and 855 spares (39,742 after synthesis) | runs 57 and 60, 4b55a58 |
+| Spine size | 13,000 cells | 14,977 logic cells and 456 spares, of which the 1.3 ECO uses 83 (16,035 after synthesis of the 1.3 RTL) | runs 59 and 61, 187061e |
+| Spare cells | about 1 to 2% of cell area (plan, specification section 8.4) | band 855 cells, 1.44%, all left; spine 456 cells, 1.75%: 58 gates, 8 flip-flops and 17 buffers and inverters used by the 1.3 ECO, 373 left | runs 57 and 59, 4b55a58 and 187061e; runs/eco_1_3.rst |
 | Channels per band | 8 planned, 6 to 10 accepted | 6, nearest the estimate | run 1, ddf0ece |
-| Channel result spacing | at most 8 core cycles | 8 | band bench, runs 52 and 54 |
-| Partition utilization | 52% | outline sized at 52%; 50.4% with the spares | run 52, 7ecd32e |
-| Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 | runs 52 to 55, 7ecd32e |
+| Channel result spacing | at most 8 core cycles | 8 | band bench, runs 57 and 60 |
+| Partition utilization | 52% | outline sized at 52%; 50.4% with the spares | run 57, 4b55a58 |
+| Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 | runs 57 to 61, 4b55a58 |
 | Plain channel between bands | at most 40 um | 39.84 um | run 36, 5521326 |
 | Band orientation | R0, MY, MX, R180 | R0, MY, MX, R180 | run 36, 5521326 |
-| Static IR drop | 1.0% band, 2.0% top | band 0.037%, chip 0.50% | runs 52 to 55, 7ecd32e |
-| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean; the kit's extra rules on the 1.2 chip GDS, run alone: pass at the chip level, 35 min, peak 17.3 GB (run 56); not run on the band's own layout | runs 52 to 55, 7ecd32e |
-| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.5% | runs 52 to 55, 7ecd32e |
-| Mutants caught | sign-off's bars | band 29 of 30 (control 20 of 20), chip 90% (control 95%); drawn in the changed modules alone 27 of 30 (control 16 of 20) | runs 52, 53; `rel12-mutants` in the same `make signoff` |
-| Power (typical, workload) | none | band 13.9 mW, chip 73.3 mW with the bands | runs 52 to 55, 7ecd32e |
+| Static IR drop | 1.0% band, 2.0% top | band 0.037%, chip 0.51% | runs 57 to 61, 4b55a58 |
+| DRC, LVS | clean | band clean; chip DRC 0 markers, LVS clean; the kit's extra rules: 1.2 chip GDS pass at the chip level (run 56), the band's own layout 0 markers (runs/extra_drc_1_3.txt) | runs 57 to 61, 4b55a58 |
+| Coverage, lines and branches | at least 90% | band 99.5% / 99.0%, chip 99.6% / 98.5% on the 1.3 sources | runs 57 to 61, 4b55a58 |
+| Mutants caught | sign-off's bars | band 29 of 30 (control 20 of 20), chip 90% (control 95%); drawn in the changed modules alone 27 of 30 (control 17 of 20) | runs 57, 59; `rel13-mutants` in the same `make signoff` |
+| Power (typical, workload) | none | band 13.9 mW, chip 73.3 mW with the bands | runs 57 to 61, 4b55a58 |
 
 ## RTL freeze
 
@@ -86,8 +94,9 @@ channel's start word. Both levels were carried through the flow again
 from synthesis.
 
 Release 1.2 changes the RTL of `chip_regs`, `alarm_log` and the chip top
-by `eco/rtl_1_2.patch` alone, applied to a copy; `rtl/` still holds the
-sources that releases 1.0 and 1.1 were built from.
+by `eco/rtl_1_2.patch` alone, and release 1.3 by `eco/rtl_1_3.patch` after
+it, each applied to a copy; `rtl/` still holds the sources that releases
+1.0 and 1.1 were built from.
 
 ## What is closed and what is open
 
@@ -102,19 +111,31 @@ count, four-state simulation, flat timing, insertion and skew, hold-buffer
 share, floorplan and scan check, routed equivalence of the band, the band
 view check), each seen to fail on a bad input; CI.
 
+Release 1.3 closed its function and the metal-only ECO: revision 1.3 of
+the specification with its outcome table (ports, registers and formats,
+section 6.2) and review (design review, section 4), the model, the chip
+bench's `alarm_mask` and `cases_1_2` runs and the unit bench, the ECO on
+the spine's spares with no cell added, moved, removed or resized, the
+chip's 1.3 sign-off, the project's checks on the 1.3 layout, and three
+items that 1.2 left open: the kit's extra DRC rules on the band's own
+layout (0 markers, runs/extra_drc_1_3.txt), the four untested 1.2 cases
+(chip run `cases_1_2`, but for the cut-off part of the clock-activity
+hold, listed below), and the cause of the 1.2 chip's clock-pin slew rise
+(runs/clock_slew_1_2.txt; not fixed, since a spare buffer was estimated
+to make it worse). Open from 1.3, and listed in its release notes: the
+router moved unchanged nets, so TopVia1 and TopMetal1 change although the
+changed nets keep to Metal2 to Metal5; the chip's slow-corner setup
+margin is +0.033 ns; the 1.2 bench's `spi_frames` and `resets` runs fail
+on the 1.3 RTL, as revision 1.3 makes them (the new `CHIP_ID`, and 0x0D
+no longer setting `access_error`).
+
 Release 1.2 closed its function and spares: revision 1.2 of the
 specification with its outcome table and review (design review, section
 3), the model, the chip bench's `alarm_latch` run and the unit bench, the
 functional ECO and the spares, both levels' 1.2 sign-off, and the
-project's checks on the 1.2 layouts. Open from 1.2, and listed in the
-release notes: the kit's extra DRC rules passed on the 1.2 chip GDS when
-run alone (run 56), but the band's own layout is still judged without
-them; `CONTROL[0]` cleared near
-the update, a read decoded in the update cycle and the clock-activity
-hold during a held alarm are specified but not tested on their own; and
-the 1.1 bench's `spi_frames` run fails on the patched RTL, because it
-expects the reserved `CONTROL[1]` to read 0, which revision 1.2 defines
-(the patched bench expects it).
+project's checks on the 1.2 layouts. The 1.1 bench's `spi_frames` run
+fails on the patched RTL, because it expects the reserved `CONTROL[1]` to
+read 0, which revision 1.2 defines (the patched bench expects it).
 
 Release 1.1 closed two of the three items that 1.0 left: the two
 unexplained readings (both the Liberty revision, runs/timing_causes.rst)
@@ -124,7 +145,7 @@ extra DRC rules were started on the 1.1 chip GDS as a variant of the chip's ECO 
 (run 44), but their one large part was stopped by the machine's memory
 limit (28 GB, with other runs beside it) after 90 minutes, so no result of
 the extra rules stands; the variant's other parts reported 0 markers.
-That item is open. Nothing stands in
+That item stayed open in 1.1; 1.2 and 1.3 closed it (above). Nothing stands in
 [signoff/pending](signoff/pending), and nothing is open at either level
 of the sign-off. Open outside it: the weaknesses listed below.
 
@@ -154,18 +175,11 @@ listed in the following table.
 | The 1.2 chip's rounds read setup through the router's extractor, 0.05 to 0.1 ns pessimistic, and the global router rerouted nets around the new nets (1,349 nets rerouted in all, three of them lengthened until a round buffered them) | sign-off's electrical and timing checks pass on the result |
 | Spare flip-flops have their clocks tied low, so the timer reports them as unclocked registers, and the scan trace, floorplan check and skew script count them apart by their names (`spare_*`) | sign-off's `constrained` check passes with them; the scan trace and the floorplan check still fail on their broken-chain bad inputs, and a non-spare sink with no clock still fails the skew script |
 | Sign-off does not see antenna breaks on nets across a band's edge (the band's abstract has no antenna areas) | diodes beside every band input and every gate a band output drives; a stricter copy of the kit's antenna deck found no marker on the chip GDS of run 36, run once as a probe, not seen to fail on a bad input |
-
-## Release 1.3 in progress
-
-Release 1.3 (the alarm-pin mask at 0x0D and the metal revision 0x13 in
-`CHIP_ID[7:0]`, specification revision 1.3) is **not signed off and not
-released**. The RTL and documents are written (`eco/rtl_1_3.patch`,
-doc/interface.rst section 6.2, review rows M1 to M12), and the metal-only
-ECO on the 1.2 chip runs (`make cmc_chip-rel13`), but its layout still
-misses slow-corner setup by 2.72 ns on 7 endpoints (runs/eco_1_3.rst,
-run F). No 1.3 sign-off, bench run on the 1.3 RTL or release step has
-been made. The band stays at 1.2: its own layout gives no marker with
-the kit's extra DRC rules.
+| The 1.3 ECO's router moved 445 unchanged nets to make room for the 179 changed ones (624 rerouted in all), so TopVia1 and TopMetal1 change; held-net routing, which would keep them, was not tried | open; sign-off's `[frozen]` table holds TopVia2, TopMetal2 and every base layer, and the GDS mask compare shows Metal1 unchanged (runs/eco_1_3.rst) |
+| Sign-off's frozen check counts the Metal1 pad of each new Via1 as a Metal1 change, though each lies inside the pin it lands on, so Metal1 is not in the 1.3 configuration's frozen layers | the project's mask compare of the 1.2 and 1.3 GDS (`scripts/gds_layers.py`) finds Metal1 equal (XOR 0 um2); it was run once, not seen to fail on a bad input |
+| The 1.3 chip's slow-corner setup margin is +0.033 ns; one 1.2 net across the SRAM gap was lengthened by the router and needed a round with spare inverters | sign-off passes; a further change through that gap needs its own round |
+| The cut-off part of the clock-activity hold during a held alarm (an epoch ended by timeout) is not forced by the chip bench, which cannot time the hold against the band's last result | listed in design review row L9 |
+| The chip's first 1.3 `make signoff` from an empty build failed its sign-off step on a missing prerequisite (the 1.3 RTL's synthesis); the fixed step passed when run again in the same build folder, not in a second empty one | the release's verdict is that second run's (run 59) and the `--release` run (61) |
 
 ## Tools
 
@@ -182,23 +196,24 @@ which tool runs each step; their command lines live in `tools/`.
     make ci
 
 runs every CI step and ends with one summary line: the tool check, the
-phase-monitor, dump-writer and alarm-latch unit benches (and their failing
-spoiled cases), the band's `signoff run --only lock,design,bench,coverage,mutants`
-and the chip's on the patched sources of release 1.2 (`rel12-bench`, in
-place of the 1.0 sources' run, which releases 1.0 and 1.1 signed off), the
-chip's mutants drawn in the changed modules alone (`rel12-mutants`), the band flow
-through detailed placement with its gate checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies),
-the equivalence check of the placed band netlist against the RTL, the
-floorplan and scan check, `signoff run --early` on the placed band, and
-`signoff run --early` on the synthesized chip. `.ci/run` installs the
-system packages and calls it. The chip's 1.2 bench needs the band's 1.2
-routed netlist, so CI builds the band's 1.0 layout, its 1.1 ECO and its
-1.2 spares. A clean checkout of the release commit 7ecd32e passed it (7
-of 7 steps) in 27 min 1 s with four threads, four sign-off jobs and an
-empty HOME, beside the release's `make signoff` at eight threads; that is
-over the aim of 20 minutes, and `rel12-bench` alone took 15 minutes of it
-(release 1.1's CI: 18 min 49 s).
+phase-monitor, dump-writer, alarm-latch and alarm-mask unit benches (and
+their failing spoiled cases), the band's `signoff run --only
+lock,design,bench,coverage,mutants` and the chip's on the patched sources
+of release 1.3 (`rel13-bench`, in place of the 1.2 sources' run, which
+release 1.2 signed off), the band flow through detailed placement with
+its gate checks (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), the equivalence check of the
+placed band netlist against the RTL, the floorplan and scan check,
+`signoff run --early` on the placed band, and `signoff run --early` on
+the synthesized chip. `.ci/run` installs the system packages and calls
+it. The chip's bench needs the band's 1.2 routed netlist, so CI builds
+the band's 1.0 layout, its 1.1 ECO and its 1.2 spares. The mutants drawn
+in the changed modules alone (`rel13-mutants`) run in `make signoff` only.
+With them, a clean checkout passed CI (7 of 7 steps) in 31 min 21 s
+(commit 4b55a58, beside the release's `make signoff`) and in 32 min 56 s
+(commit 7222b3c, beside the chip's `--release` run), with four threads,
+four sign-off jobs and an empty HOME, over the 30 minutes that release 1.3
+asks for; `rel13-bench` took 17 and 19 minutes of it. CITIME
 
 ## Building
 
