@@ -135,7 +135,9 @@ folder, gave SIGNOFF PASS (run 59). So the release's verdict does not come
 from a single run from an empty folder; this is listed as a known
 limitation. The summary is runs/make_signoff_1_3.txt, and the
 ``--release`` runs are excerpted in runs/release_signoff_1_3.txt.
-``make handoff`` then wrote both levels' hand-off folders; their
+CI on a clean checkout of 5a6b671 (the 1.3 bench in place of the 1.2
+one) passed 6 of 6 steps in 26 minutes 20 seconds with nothing else
+running. ``make handoff`` then wrote both levels' hand-off folders; their
 manifests, in paths relative to the checkout, ``$FLOW_HOME`` and
 ``$PDK_ROOT``, are committed as runs/handoff_cmc_band_1_3.txt and
 runs/handoff_cmc_chip_1_3.txt.

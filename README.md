@@ -213,7 +213,10 @@ With them, a clean checkout passed CI (7 of 7 steps) in 31 min 21 s
 (commit 4b55a58, beside the release's `make signoff`) and in 32 min 56 s
 (commit 7222b3c, beside the chip's `--release` run), with four threads,
 four sign-off jobs and an empty HOME, over the 30 minutes that release 1.3
-asks for; `rel13-bench` took 17 and 19 minutes of it. CITIME
+asks for; `rel13-bench` took 17 and 19 minutes of it.
+Without them, a clean checkout of commit 5a6b671 passed CI (6 of 6
+steps) in 26 min 20 s with nothing else running, under the 30 minutes but
+over the aim of 20; `rel13-bench` took 18 minutes of it.
 
 ## Building
 
