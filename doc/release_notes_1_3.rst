@@ -12,7 +12,7 @@ and every cell of the 1.2 chip stays as released, and the new function is
 built from the spine's spare cells by wiring alone. The band is that of
 release 1.2. No target of the specification changed. The release is tag
 ``v1.3``; its sign-off runs were made at commits 4b55a58 and 187061e, and
-later commits change only records and documents. The RTL and bench
+later commits change only records, documents and the list of CI steps. The RTL and bench
 changes are patches (``eco/rtl_1_3.patch``, ``eco/bench_1_3.patch``)
 applied after those of 1.2, so ``rtl/``, ``tb/`` and ``model/`` keep the
 1.0 sources and releases 1.0 to 1.2 rebuild to their digests. Run

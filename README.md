@@ -13,7 +13,7 @@ used in all.
 
 ![Routed chip, release 1.3](runs/cmc_chip_routed_1_3.png)
 
-Release 1.3 is tag `v1.3`; its sign-off runs were made at commits 4b55a58 (band, and the `make signoff`) and 187061e (chip), and the commits after them change only records and documents. It adds the alarm-pin mask
+Release 1.3 is tag `v1.3`; its sign-off runs were made at commits 4b55a58 (band, and the `make signoff`) and 187061e (chip), and the commits after them change only records, documents and the list of CI steps. It adds the alarm-pin mask
 (`ALARM_MASK` at 0x0D) and the metal revision in `CHIP_ID[7:0]` (0x13;
 Landfall-CMC ports, registers and formats, sections 5.3 and 6.2) as a
 metal-only ECO on the routed chip of release 1.2 (commit 7ecd32e, tag
