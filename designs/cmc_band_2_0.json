@@ -13,6 +13,7 @@
     "rtl/cmc_dump_ram.v",
     "rtl/dump_writer.v",
     "rtl/track_channel.v",
+    "rtl/carrier_dither.v",
     "rtl/band_regs.v",
     "rtl/band_ctrl.v",
     "rtl/cmc_band.v"

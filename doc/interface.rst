@@ -164,7 +164,10 @@ channel's NCO uses and clears that loop's integral state, so the word is
 the loop's new base. A read returns the word in use, as last updated by
 the loop engine or by a write. When a write and the loop engine's update
 of the same word fall in one cycle, the write wins and that update is
-lost. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
+lost. ``IF_WORD[31:28]`` also sets each channel's turn of whole carrier
+cycles (Landfall-CMC specification, section 4.1), so a write to
+``IF_WORD`` reaches the channels with the NCO load that it starts, by the
+same rules as a written word. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
 channel's ``G2_INIT`` and ``G2_OUTPUT``) is read by the sample domain
 without a handshake. It must be written only while the channels that use
 it are disabled.
@@ -297,7 +300,7 @@ The chip registers are listed in the following table.
 =======  ====================  ====  ==========  ==========================================================
 Addr     Name                  Acc   Reset       Content
 =======  ====================  ====  ==========  ==========================================================
-0x00     ``CHIP_ID``           ro    .           0x434D4313, [7:0] metal revision
+0x00     ``CHIP_ID``           ro    .           0x434D4321, [7:0] metal revision
 0x01     ``CONTROL``           rw    0           [0] evaluation enable, [1] ``alarm_latch`` (section 6.1)
 0x02     ``EPOCH_PERIOD``      rw    132990      [23:0] epoch period in core cycles, at least 2048
 0x03     ``SOFT_RESET``        rw    0           [3:0] band soft resets, 1 holds the band
@@ -351,6 +354,9 @@ follows.
   from the earlier ones by writing 1 to ``CONTROL[1]`` and reading it
   back (section 6.1).
 - ``CHIP_ID[7:0]`` = 0x13 or higher: ``ALARM_MASK`` is present.
+- ``CHIP_ID[7:0]`` = 0x21 or higher: the bands count whole carrier cycles
+  with the turn and dither the carrier phase index (Landfall-CMC
+  specification, section 4.1), so a zero IF is measured correctly.
 
 6 Alarm records and pins
 ========================
@@ -599,7 +605,7 @@ access to ``ALARM_MASK`` in the first cycle       as in any other cycle: a write
 after the reset of ``chip_regs`` is released      returns 0
 any access to chip address 0x0D                   served as ``ALARM_MASK``, ``STATUS.access_error`` is not
                                                   set; a write changes [3:0] alone
-``CHIP_ID`` read                                  0x434D4313; software that compares all 32 bits with
+``CHIP_ID`` read                                  0x434D4321; software that compares all 32 bits with
                                                   0x434D4301 refuses the chip (section 5.3)
 software written for revision 1.2 writes          as in revision 1.2: ``CONTROL`` reads 3 (evaluation and
 0xFFFFFFFF to ``CONTROL``                         latching on), ``ALARM_MASK`` stays 0 and the pins behave

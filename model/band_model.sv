@@ -39,6 +39,7 @@ package band_model_pkg;
         bit [13:0] code_length;
         bit [26:0] g2_init;
         bit [26:0] g2_output;
+        bit [3:0]  if_word_top;
     } code_config_t;
 
     typedef struct {
@@ -167,6 +168,42 @@ package band_model_pkg;
         endcase
     endfunction
 
+    // Turn of whole cycles that takes a carrier word within half a sample
+    // rate of IF_WORD
+    function automatic int carrier_turn(bit [31:0] word, bit [3:0] if_word_top);
+        int difference;
+        difference = int'(word[31:28]) - int'(if_word_top);
+        if (difference >= 8) return -1;
+        if (difference <= -9) return 1;
+        return 0;
+    endfunction
+
+    // Carrier frequency that the whole-cycle count follows, 2^-32 cycle a sample
+    function automatic longint carrier_rate(bit [31:0] word, bit [3:0] if_word_top);
+        return longint'(word) + (longint'(carrier_turn(word, if_word_top)) <<< 32);
+    endfunction
+
+    // Dither register after a number of sample edges from its reset value
+    localparam int DITHER_PERIOD = (1 << 20) - 1;
+
+    bit [7:0] dither_table [DITHER_PERIOD];
+    bit       dither_ready = 0;
+
+    function automatic bit [7:0] dither_at(longint edge_count);
+        bit [19:0] shift;
+        longint    position;
+        if (!dither_ready) begin
+            shift = 20'd1;
+            for (int n = 0; n < DITHER_PERIOD; n++) begin
+                dither_table[n] = shift[7:0];
+                shift = {shift[18:0], shift[19] ^ shift[16]};
+            end
+            dither_ready = 1;
+        end
+        position = edge_count % DITHER_PERIOD;
+        return dither_table[int'(position)];
+    endfunction
+
     function automatic int signed20(bit [19:0] value);
         return int'($signed(value));
     endfunction
@@ -195,11 +232,11 @@ package band_model_pkg;
         return product[51:20];
     endfunction
 
-    // Phase after samples at one word and then at another
-    function automatic bit [31:0] phase_across(longint unsigned first_samples, bit [31:0] first_word,
-                                               longint unsigned next_samples, bit [31:0] next_word);
+    // Phase after samples at one rate and then at another
+    function automatic bit [31:0] phase_across(longint unsigned first_samples, longint first_rate,
+                                               longint unsigned next_samples, longint next_rate);
         longint unsigned sum;
-        sum = first_samples * longint'(first_word) + next_samples * longint'(next_word);
+        sum = first_samples * longint'(first_rate) + next_samples * longint'(next_rate);
         return sum[51:20];
     endfunction
 
@@ -261,7 +298,7 @@ package band_model_pkg;
     // ------------------------------------------------------------------------
 
     function automatic void step_sample(inout channel_state_t state, input code_config_t setup,
-                                        input bit [3:0] sample);
+                                        input bit [3:0] sample, input bit [7:0] dither);
         int in_phase;
         int quadrature;
         int mixed_i;
@@ -270,13 +307,15 @@ package band_model_pkg;
         int sine;
         bit [32:0] carrier_sum;
         bit [32:0] code_sum;
+        bit [10:0] index_sum;
         bit        tick;
 
         // Mixing
         in_phase   = sample_value(sample[3:2]);
         quadrature = sample_value(sample[1:0]);
-        cosine     = cos_table(state.carrier_acc[31:29]);
-        sine       = sin_table(state.carrier_acc[31:29]);
+        index_sum  = state.carrier_acc[31:21] + 11'(dither) - 11'd128;
+        cosine     = cos_table(index_sum[10:8]);
+        sine       = sin_table(index_sum[10:8]);
         mixed_i    = in_phase * cosine + quadrature * sine;
         mixed_q    = quadrature * cosine - in_phase * sine;
 
@@ -291,7 +330,8 @@ package band_model_pkg;
         // Carrier NCO
         carrier_sum       = {1'b0, state.carrier_acc} + {1'b0, state.carrier_word};
         state.carrier_acc = carrier_sum[31:0];
-        if (carrier_sum[32]) state.carrier_cycles = state.carrier_cycles + 20'd1;
+        state.carrier_cycles = state.carrier_cycles + 20'(carrier_sum[32]) +
+                               20'(carrier_turn(state.carrier_word, setup.if_word_top));
 
         // Code NCO and replicas
         code_sum = {1'b0, state.code_acc} + {1'b0, state.code_word};
@@ -555,6 +595,7 @@ package band_model_pkg;
             setup.code_length = code_length;
             setup.g2_init     = g2_init[channel];
             setup.g2_output   = g2_output[channel];
+            setup.if_word_top = if_word[31:28];
             return setup;
         endfunction
 
@@ -780,7 +821,7 @@ package band_model_pkg;
                     guess.state.carrier_word = guess.carrier_next;
                     guess.state.code_word    = guess.code_next;
                 end
-                step_sample(guess.state, setup, sample_at(x + guess.data_offset));
+                step_sample(guess.state, setup, sample_at(x + guess.data_offset), dither_at(x));
             end
             guess.at = edge_count;
         endfunction
@@ -842,9 +883,10 @@ package band_model_pkg;
                                       longint next_samples, bit [31:0] next_carrier, bit [31:0] next_code);
             bit [31:0] carrier_phase;
             bit [31:0] code_phase;
-            carrier_phase = phase_across(first_samples, first_carrier, next_samples, next_carrier) -
+            carrier_phase = phase_across(first_samples, carrier_rate(first_carrier, if_word[31:28]),
+                                         next_samples, carrier_rate(next_carrier, if_word[31:28])) -
                             nominal_carrier[51:20];
-            code_phase    = phase_across(first_samples, first_code, next_samples, next_code) -
+            code_phase    = phase_across(first_samples, longint'(first_code), next_samples, longint'(next_code)) -
                             nominal_code[51:20];
             return 32'(code_ratio) * code_phase - carrier_phase;
         endfunction
@@ -1321,6 +1363,10 @@ package band_model_pkg;
         // A word written near the loop engine's update: either the write
         // came first and the update applied on top, or the write won.
         function bit resolve_code_write(int channel, bit [31:0] value);
+            if (value == code_base[channel] && words_known[channel] && code_word[channel] == value) begin
+                $display("CODE_WORD %0d: the update equals the written base %h, so the read tells neither",
+                         channel, value);
+            end
             if (value == code_base[channel]) begin
                 code_word[channel]     = value;
                 code_integral[channel] = 0;

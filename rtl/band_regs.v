@@ -27,6 +27,7 @@ module band_regs #(
     input  wire [31:0]              code_integral_new,
 
     output reg  [31:0]              if_word,
+    output reg  [3:0]               if_word_top,
     output reg  [31:0]              chip_word,
     output reg  [15:0]              code_ratio,
     output reg  [31:0]              pll_gain,
@@ -83,6 +84,7 @@ module band_regs #(
     wire       g2_init_write  = channel_write & (cfg_addr[1:0] == 2'd2);
     wire       g2_out_write   = channel_write & (cfg_addr[1:0] == 2'd3);
     wire       enable_write   = band_write & (cfg_addr[3:0] == 4'hC);
+    wire       if_write       = band_write & (cfg_addr[3:0] == 4'h1);
 
     // ------------------------------------------------------------------------
     // Band registers
@@ -141,7 +143,10 @@ module band_regs #(
     wire [CHANNELS*32-1:0] carrier_use_all;
     wire [CHANNELS*32-1:0] code_use_all;
 
-    wire word_moves = |{carrier_flush, code_flush};
+    reg  if_pending;
+    wire if_flush;
+
+    wire word_moves = |{carrier_flush, code_flush, if_flush};
 
     assign nco_flip = flip_owed & ~nco_busy & ~loop_window;
 
@@ -161,6 +166,22 @@ module band_regs #(
                 flip_owed <= 1'b1;
             end else if (nco_flip) begin
                 flip_owed <= 1'b0;
+            end
+        end
+    end
+
+    // The channels take IF_WORD[31:28] for their turns with every load, so
+    // those bits move as a written word does, once no channel is starting
+    assign if_flush = if_pending & flush_allowed & ~|enable_loading;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            if_pending  <= 1'b0;
+            if_word_top <= 4'd0;
+        end else begin
+            if_pending <= if_write | (if_pending & ~if_flush);
+            if (if_flush) begin
+                if_word_top <= if_word[31:28];
             end
         end
     end

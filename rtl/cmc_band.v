@@ -155,6 +155,7 @@ module cmc_band #(
     wire [31:0]            code_integral_new;
 
     wire [31:0]            if_word;
+    wire [3:0]             if_word_top;
     wire [31:0]            chip_word;
     wire [15:0]            code_ratio;
     wire [31:0]            pll_gain;
@@ -198,6 +199,7 @@ module cmc_band #(
         .code_word_new        (code_word_new),
         .code_integral_new    (code_integral_new),
         .if_word              (if_word),
+        .if_word_top          (if_word_top),
         .chip_word            (chip_word),
         .code_ratio           (code_ratio),
         .pll_gain             (pll_gain),
@@ -236,6 +238,13 @@ module cmc_band #(
     wire [2:0]             dump_select;
     wire [CHANNELS*32-1:0] dump_words;
     wire [CHANNELS-1:0]    epoch_enabled;
+    wire [7:0]             dither;
+
+    carrier_dither u_dither (
+        .clk    (sample_clk),
+        .rst_n  (sample_rst_n),
+        .dither (dither)
+    );
 
     genvar index;
     generate
@@ -251,6 +260,8 @@ module cmc_band #(
                 .sample_q      (adc_q_q),
                 .carrier_word  (carrier_word_all[index*32 +: 32]),
                 .code_word     (code_word_all[index*32 +: 32]),
+                .if_word_top   (if_word_top),
+                .dither        (dither),
                 .g1_taps       (g1_taps),
                 .g1_init       (g1_init),
                 .g1_output     (g1_output),

@@ -45,9 +45,10 @@ module test_ctrl (
     reg  spi_armed;
 
     // Reset straight from the pad, so that spi_cs_n is sampled from the first
-    // edge after rst_n and a frame may start three core cycles later. The
-    // release cannot upset these flip-flops, because their inputs then equal
-    // their reset values.
+    // edge after rst_n and a frame may start three core cycles later. With
+    // spi_cs_n high the release can upset the first stage, whose input then
+    // differs from its reset value. The second stage and spi_armed still see
+    // their reset values at that edge, so the second stage absorbs it.
     cmc_sync u_cs_sync (
         .clk   (core_clk),
         .rst_n (rst_n),

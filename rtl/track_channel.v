@@ -15,6 +15,8 @@ module track_channel (
 
     input  wire [31:0] carrier_word,
     input  wire [31:0] code_word,
+    input  wire [3:0]  if_word_top,
+    input  wire [7:0]  dither,
     input  wire [26:0] g1_taps,
     input  wire [26:0] g1_init,
     input  wire [26:0] g1_output,
@@ -51,12 +53,16 @@ module track_channel (
     reg [31:0] carrier_acc;
     reg [19:0] carrier_cycles;
     reg [31:0] carrier_step;
+    reg [1:0]  carrier_turn;
+
+    // The dither spreads the index over the two steps nearest to acc
+    wire [10:0] index_sum = carrier_acc[31:21] + {3'd0, dither} - 11'd128;
 
     reg signed [2:0] cosine;
     reg signed [2:0] sine;
 
     always @(*) begin
-        case (carrier_acc[31:29])
+        case (index_sum[10:8])
             3'd0:    begin cosine =  3'sd2; sine =  3'sd1; end
             3'd1:    begin cosine =  3'sd1; sine =  3'sd2; end
             3'd2:    begin cosine = -3'sd1; sine =  3'sd2; end
@@ -76,6 +82,13 @@ module track_channel (
     wire signed [5:0] mixed_q = value_q * cosine - value_i * sine;
 
     wire [32:0] carrier_sum = {1'b0, carrier_acc} + {1'b0, carrier_step};
+
+    // Whole cycles follow the word within half a sample rate of IF_WORD, as
+    // the nominal carrier does, so words on both sides of it count alike
+    wire [4:0] top_difference = {1'b0, carrier_word[31:28]} - {1'b0, if_word_top};
+    wire [1:0] turn_new       = (top_difference[4:3] == 2'b01) ? 2'b11 :
+                                (top_difference[4:3] == 2'b10) ? 2'b01 : 2'b00;
+    wire [19:0] cycle_step    = {{18{carrier_turn[1]}}, carrier_turn} + {19'd0, carrier_sum[32]};
 
     // ------------------------------------------------------------------------
     // Code NCO and generator
@@ -186,9 +199,11 @@ module track_channel (
     always @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier_step <= 32'd0;
+            carrier_turn <= 2'd0;
             code_step    <= 32'd0;
         end else if (!processing || nco_load) begin
             carrier_step <= carrier_word;
+            carrier_turn <= turn_new;
             code_step    <= code_word;
         end
     end
@@ -210,7 +225,7 @@ module track_channel (
             late_chip      <= 1'b0;
         end else begin
             carrier_acc    <= carrier_sum[31:0];
-            carrier_cycles <= carrier_cycles + {19'd0, carrier_sum[32]};
+            carrier_cycles <= carrier_cycles + cycle_step;
             code_acc       <= code_sum[31:0];
             code_chips     <= code_chips + {19'd0, chip_end};
             if (half_chip_tick) begin

@@ -139,8 +139,8 @@ reason = "each channel's enable for the epoch is held with its dump record and r
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.g_channel[*].carrier_word", "u_regs.g_channel[*].code_word"]
-reason = "NCO words are held in core_clk until the synchronized update toggle loads them"
+from   = ["u_regs.g_channel[*].carrier_word", "u_regs.g_channel[*].code_word", "u_regs.if_word_top"]
+reason = "NCO words and the IF word's top bits for the turns are held in core_clk until the synchronized update toggle loads them"
 
 [[crossing]]
 scheme = "static"

@@ -207,7 +207,7 @@ reason = "each band synchronizes rst_n to its own clocks, and the band's sign-of
 scheme = "other"
 modes  = ["func"]
 from   = ["rst_n"]
-reason = "rst_n asserts every clear asynchronously and is released through the reset synchronizers, whose output gates the same clear tree"
+reason = "rst_n asserts every clear asynchronously; the spine's clears are released through the reset synchronizers, whose output gates the same clear tree, and the SPI arming synchronizer and spi_armed are released straight from the pad, where the synchronizer's second stage absorbs a release that upsets its first"
 
 [[crossing]]
 scheme = "other"
