@@ -142,8 +142,45 @@ unit-tests:
 	  +bad_reference > $(BUILD)/unit/count_bad.log 2>&1; then \
 	  echo "dump writer unit bench passed a spoiled reference"; exit 1; fi
 	@echo "dump writer unit bench fails on a spoiled reference, as it must"
+	@$(MAKE) --no-print-directory unit-carrier
 	@$(MAKE) --no-print-directory unit-alarm-latch
 	@$(MAKE) --no-print-directory unit-alarm-mask
+
+# Carrier turn and dither benches on the whole band, once as written and
+# once with a spoiled reference, which must fail. The band's sources are
+# those that flow/scripts/rtl_files.tcl finds under rtl/, so a file that a
+# release lacks is left out.
+UNIT_BAND_FILES = $(cmc_band_RTL) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_2.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_TURN_FILES   = $(UNIT_BAND_FILES) tests/unit/carrier_turn_tb.sv
+UNIT_DITHER_FILES = $(UNIT_BAND_FILES) tests/unit/carrier_dither_tb.sv
+
+.PHONY: unit-carrier
+unit-carrier:
+	@mkdir -p $(BUILD)/unit
+	$(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_TURN_FILES) --top carrier_turn_tb --seed 1 \
+	  > $(BUILD)/unit/turn.log 2>&1 || { tail -20 $(BUILD)/unit/turn.log; exit 1; }
+	@tail -1 $(BUILD)/unit/turn.log | grep "^UNIT PASS carrier turn" \
+	  || { tail -20 $(BUILD)/unit/turn.log; echo "carrier turn bench: no pass line"; exit 1; }
+	@if $(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_TURN_FILES) --top carrier_turn_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/turn_bad.log 2>&1; then \
+	  echo "carrier turn bench passed a spoiled reference"; exit 1; fi
+	@grep -q "^UNIT FAIL carrier turn" $(BUILD)/unit/turn_bad.log \
+	  || { tail -20 $(BUILD)/unit/turn_bad.log; echo "carrier turn bench did not reach its verdict"; exit 1; }
+	@echo "carrier turn bench fails on a spoiled reference, as it must"
+	$(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_DITHER_FILES) --top carrier_dither_tb --seed 1 \
+	  > $(BUILD)/unit/dither.log 2>&1 || { tail -20 $(BUILD)/unit/dither.log; exit 1; }
+	@tail -1 $(BUILD)/unit/dither.log | grep "^UNIT PASS carrier dither" \
+	  || { tail -20 $(BUILD)/unit/dither.log; echo "carrier dither bench: no pass line"; exit 1; }
+	@if $(SIM_EXE) sim -DFUNCTIONAL -Irtl $(UNIT_DITHER_FILES) --top carrier_dither_tb --seed 1 \
+	  +bad_reference > $(BUILD)/unit/dither_bad.log 2>&1; then \
+	  echo "carrier dither bench passed a spoiled reference"; exit 1; fi
+	@grep -q "^UNIT FAIL carrier dither" $(BUILD)/unit/dither_bad.log \
+	  || { tail -20 $(BUILD)/unit/dither_bad.log; echo "carrier dither bench did not reach its verdict"; exit 1; }
+	@echo "carrier dither bench fails on a spoiled reference, as it must"
 
 # Release 1.2's latched alarm pins at exact cycles, on the patched sources
 UNIT_LATCH_FILES = $(addprefix $(REL12_SRC)/rtl/,cmc_sync.v chip_regs.v alarm_log.v) tests/unit/alarm_latch_tb.sv
@@ -225,8 +262,8 @@ CHIP_NETLIST := $(call routed_views,cmc_chip)/cmc_chip.v
 # The chip's RTL of the routed release: releases 1.2 and 1.3 run their
 # patched sources
 FOUR_STATE_RTL = $(if $(filter rel20,$(ROUTED)),$(cmc_chip_RTL),$(if $(filter rel13,$(ROUTED)),$($(REL13_CHIP)_RTL),$(if $(filter rel12,$(ROUTED)),$($(REL12_CHIP)_RTL),$(cmc_chip_RTL))))
-FOUR_STATE_INCLUDE = $(if $(filter rel13 rel20,$(ROUTED)),$(REL13_SRC)/rtl,$(if $(filter rel12,$(ROUTED)),$(REL12_SRC)/rtl,rtl))
-FOUR_STATE_SOURCES = $(if $(filter rel13 rel20,$(ROUTED)),rel13-sources,$(if $(filter rel12,$(ROUTED)),rel12-sources))
+FOUR_STATE_INCLUDE = $(if $(filter rel20,$(ROUTED)),$(REL21_SRC)/rtl,$(if $(filter rel13,$(ROUTED)),$(REL13_SRC)/rtl,$(if $(filter rel12,$(ROUTED)),$(REL12_SRC)/rtl,rtl)))
+FOUR_STATE_SOURCES = $(if $(filter rel20,$(ROUTED)),rel21-sources,$(if $(filter rel13,$(ROUTED)),rel13-sources,$(if $(filter rel12,$(ROUTED)),rel12-sources)))
 
 # Four states from X, with the cells' specify blocks off
 SIM_CHECK_RUN = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1
@@ -331,27 +368,27 @@ four-state-bad: $(BAND_NETLIST) $(CHIP_NETLIST) $(FOUR_STATE_SOURCES)
 # Chip bench at the 143.22 MHz grade's clocks
 # ----------------------------------------------------------------------------
 
-# The 1.3 chip RTL with the kit's cell, pad and SRAM models, as in the
+# The 2.1 chip RTL with the kit's cell, pad and SRAM models, as in the
 # four-state run, at 6.982 ns with free-running sample clocks and a 40 ns SCK
-GRADE_CHIP_FILES = tests/grade/chip_grade_tb.sv $($(REL13_CHIP)_RTL) $(CELL_MODELS) $(SRAM_MODELS)
+GRADE_CHIP_FILES = tests/grade/chip_grade_tb.sv $(patsubst rtl/%,$(REL21_SRC)/rtl/%,$(shell tclsh flow/scripts/rtl_files.tcl cmc_chip rtl)) $(CELL_MODELS) $(SRAM_MODELS)
 
 # $(1) plusargs, $(2) log, $(3) run: passes on exit 0 and the run's pass line
 define GRADE_CHIP_SIM
-$(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads 1 --seed 1 -I$(REL13_SRC)/rtl -Itests/grade \
+$(SIM_EXE) sim -nospecify -DFUNCTIONAL --threads 1 --seed 1 -I$(REL21_SRC)/rtl -Itests/grade \
   --timescale 1ps/1ps $(GRADE_CHIP_FILES) --top chip_grade_tb $(1) > $(2) 2>&1; status=$$?; \
   grep -E "^(case |run |GRADE )" $(2) || tail -20 $(2); \
   [ $$status -eq 0 ] && grep -q "^GRADE PASS $(3)$$" $(2)
 endef
 
 .PHONY: grade-chip grade-chip-bad
-grade-chip: rel13-sources
+grade-chip: rel21-sources
 	@mkdir -p $(BUILD)/grade
 	@$(call GRADE_CHIP_SIM,+run=registers,$(BUILD)/grade/chip_registers.log,registers)
 	@$(call GRADE_CHIP_SIM,+run=control_clear,$(BUILD)/grade/chip_control_clear.log,control_clear)
 
 # The spoiled reference moves the frozen epoch's records to the next epoch
 # number, so the bench must fail on those two records alone
-grade-chip-bad: rel13-sources
+grade-chip-bad: rel21-sources
 	@mkdir -p $(BUILD)/grade
 	@if $(call GRADE_CHIP_SIM,+run=control_clear +bad_reference,$(BUILD)/grade/chip_control_clear_bad.log,control_clear); then \
 	  echo "chip grade bench passed a spoiled record"; exit 1; fi
