@@ -409,6 +409,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/release_1_2.mk
 include eco/release_1_3.mk
+include eco/release_2_1.mk
 
 # Release 2.0's CI runs the grade's chip bench in place of release 1.3's
 ifeq ($(ROUTED),rel20)

@@ -1,36 +1,37 @@
 {
   "top": "cmc_chip",
   "files": [
-    "build/rel13/src/rtl/cmc_sync.v",
-    "build/rel13/src/rtl/cmc_reset_sync.v",
-    "build/rel13/src/rtl/cmc_clock_gate.v",
-    "build/rel13/src/rtl/cmc_clock_mux.v",
-    "build/rel13/src/rtl/cmc_dump_ram.v",
-    "build/rel13/src/rtl/cmc_history_ram.v",
-    "build/rel13/src/rtl/cmc_log_ram.v",
-    "build/rel13/src/rtl/track_channel.v",
-    "build/rel13/src/rtl/dump_writer.v",
-    "build/rel13/src/rtl/dump_reader.v",
-    "build/rel13/src/rtl/result_fifo.v",
-    "build/rel13/src/rtl/loop_solver.v",
-    "build/rel13/src/rtl/loop_engine.v",
-    "build/rel13/src/rtl/phase_monitor.v",
-    "build/rel13/src/rtl/band_regs.v",
-    "build/rel13/src/rtl/band_ctrl.v",
-    "build/rel13/src/rtl/cmc_band.v",
-    "build/rel13/src/rtl/spi_slave.v",
-    "build/rel13/src/rtl/chip_regs.v",
-    "build/rel13/src/rtl/epoch_timer.v",
-    "build/rel13/src/rtl/median_select.v",
-    "build/rel13/src/rtl/clock_removal.v",
-    "build/rel13/src/rtl/crossband_check.v",
-    "build/rel13/src/rtl/alarm_log.v",
-    "build/rel13/src/rtl/test_ctrl.v",
-    "build/rel13/src/rtl/cmc_pad_ring.v",
-    "build/rel13/src/rtl/cmc_chip.v"
+    "build/rel21/src/rtl/cmc_sync.v",
+    "build/rel21/src/rtl/cmc_reset_sync.v",
+    "build/rel21/src/rtl/cmc_clock_gate.v",
+    "build/rel21/src/rtl/cmc_clock_mux.v",
+    "build/rel21/src/rtl/cmc_dump_ram.v",
+    "build/rel21/src/rtl/cmc_history_ram.v",
+    "build/rel21/src/rtl/cmc_log_ram.v",
+    "build/rel21/src/rtl/track_channel.v",
+    "build/rel21/src/rtl/carrier_dither.v",
+    "build/rel21/src/rtl/dump_writer.v",
+    "build/rel21/src/rtl/dump_reader.v",
+    "build/rel21/src/rtl/result_fifo.v",
+    "build/rel21/src/rtl/loop_solver.v",
+    "build/rel21/src/rtl/loop_engine.v",
+    "build/rel21/src/rtl/phase_monitor.v",
+    "build/rel21/src/rtl/band_regs.v",
+    "build/rel21/src/rtl/band_ctrl.v",
+    "build/rel21/src/rtl/cmc_band.v",
+    "build/rel21/src/rtl/spi_slave.v",
+    "build/rel21/src/rtl/chip_regs.v",
+    "build/rel21/src/rtl/epoch_timer.v",
+    "build/rel21/src/rtl/median_select.v",
+    "build/rel21/src/rtl/clock_removal.v",
+    "build/rel21/src/rtl/crossband_check.v",
+    "build/rel21/src/rtl/alarm_log.v",
+    "build/rel21/src/rtl/test_ctrl.v",
+    "build/rel21/src/rtl/cmc_pad_ring.v",
+    "build/rel21/src/rtl/cmc_chip.v"
   ],
   "inc": [
-    "build/rel13/src/rtl"
+    "build/rel21/src/rtl"
   ],
   "clocks": [
     {
@@ -72,11 +73,11 @@
   "bench": {
     "top": "cmc_chip_tb",
     "files": [
-      "build/rel13/src/model/chip_model.sv",
-      "build/rel13/src/tb/cmc_chip_tb.sv"
+      "build/rel21/src/model/chip_model.sv",
+      "build/rel21/src/tb/cmc_chip_tb.sv"
     ],
     "inc": [
-      "build/rel13/src/tb"
+      "build/rel21/src/tb"
     ],
     "data": [],
     "seconds": 20,
@@ -97,7 +98,7 @@
     "timescale": "1ps/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/rel13/src/model/chip_model.sv",
+  "model": "build/rel21/src/model/chip_model.sv",
   "macros": [
     "cmc_band",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

@@ -9,14 +9,14 @@ cmc_chip_INCLUDE    := rtl
 cmc_chip_RTL        := $(shell tclsh flow/scripts/rtl_files.tcl cmc_chip rtl)
 cmc_chip_SDC        := flow/cmc_chip/cmc_chip.sdc
 
-# The 143.22 MHz grade is built from release 1.3's sources, the patches of
-# releases 1.2 and 1.3 applied to a copy (eco/release_1_3.mk)
+# The 143.22 MHz grade is built from release 2.1's sources, the patches of
+# releases 1.2, 1.3 and 2.1 applied to a copy (eco/release_2_1.mk)
 ifeq ($(GRADE),2_0)
-cmc_chip_INCLUDE     := $(BUILD)/rel13/src/rtl
-cmc_chip_RTL         := $(patsubst rtl/%,$(BUILD)/rel13/src/rtl/%,$(cmc_chip_RTL))
+cmc_chip_INCLUDE     := $(BUILD)/rel21/src/rtl
+cmc_chip_RTL         := $(patsubst rtl/%,$(BUILD)/rel21/src/rtl/%,$(cmc_chip_RTL))
 cmc_chip_SDC         := flow/grade_2_0/cmc_chip.sdc
 cmc_chip_SDC_SOURCES := flow/grade_2_0/clocks.sdc
-cmc_chip_SOURCES     := rel13-sources
+cmc_chip_SOURCES     := rel21-sources
 endif
 cmc_chip_CONFIG     := flow/cmc_chip/config.mk
 cmc_chip_BLACKBOXES := cmc_band
@@ -76,6 +76,7 @@ $(LEVEL_BUILD)/cmc_chip/synth/inputs.md5: | $(cmc_chip_SOURCES)
 # simulations take the band's routed netlist, which the bench checks look for
 $(LEVEL_BUILD)/cmc_chip/synth/netlist.v: $(cmc_band_VIEWS)/cmc_band_slow.lib
 cmc_chip-bench: $(cmc_band_VIEWS)/cmc_band_slow.lib
+cmc_chip-bench cmc_chip-signoff: | $(cmc_chip_SOURCES)
 
 # The band's views come from its routed layout
 $(cmc_band_VIEWS)/cmc_band_slow.lib:

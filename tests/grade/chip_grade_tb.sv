@@ -34,7 +34,7 @@ module chip_grade_tb;
         .alarm     (alarm)
     );
 
-    localparam bit [31:0] CHIP_ID_VALUE = 32'h434D4313;
+    localparam bit [31:0] CHIP_ID_VALUE = 32'h434D4321;
     localparam int        GRADE_PERIOD  = 143220;
     localparam int        SHORT_PERIOD  = 2048;
 
