@@ -77,6 +77,11 @@ export PDN_TCL = $(CMC_ROOT)/flow/scripts/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CMC_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                   = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
+# Both chains start on a core_clk register, so no scan input is a crossing
+ifeq ($(CMC_GRADE),2_0)
+export SCAN_PORT_BRANCH_FIRST = 1
+endif
+
 export PRE_IO_PLACEMENT_TCL = $(CMC_ROOT)/flow/scripts/pins.tcl
 export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal4

@@ -145,9 +145,6 @@ if {$mode ne "scan_shift"} {
     # crossings pass a synchronizer, carry held data that a synchronized toggle qualifies, or
     # carry code configuration that is written only while its channels are disabled.
     set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
-    # The scan inputs reach sample registers only at SCD, so their bound counts from the port's
-    # own reference register, whose latency the budget above already includes
-    set_max_delay $grade_core_period -from [get_ports {scan_in[*]}] -to [get_clocks adc_clk]
     # Sample to core crossings (bank_ready, the divided clock-activity toggle, bank contents) alike
     set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
     # The synchronizers' first stages take the crossing's hold risk, so hold is not timed across

@@ -116,11 +116,26 @@ dict for {root insts} $domains {
     foreach inst $insts {
         set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
     }
-    lappend ranked [list [expr {$sum / [llength $insts]}] $root]
+    set behind_mux 0
+    set root_inst [$stitch_block findInst $root]
+    if {$root_inst ne "NULL" && [string match sg13g2_mux2* [[$root_inst getMaster] getName]]} {
+        set behind_mux 1
+    }
+    lappend ranked [list [expr {$sum / [llength $insts]}] $root $behind_mux]
+}
+set ranked [lsort -real -decreasing -index 0 $ranked]
+
+# The scan inputs are timed on core_clk, so where SCAN_PORT_BRANCH_FIRST is
+# set the branches behind a test clock multiplexer go last, and every chain
+# starts on a register of the port's own clock. A scan input into such a
+# branch would be a crossing in func, bounded with the core period, and the
+# hold delay that it needs in shift would then miss that bound.
+if {[info exists ::env(SCAN_PORT_BRANCH_FIRST)] && $::env(SCAN_PORT_BRANCH_FIRST)} {
+    set ranked [lsort -integer -index 2 $ranked]
 }
 set ordered {}
 set stripe [expr {int($stripe_height * [$stitch_block getDbUnitsPerMicron])}]
-foreach entry [lsort -real -decreasing -index 0 $ranked] {
+foreach entry $ranked {
     set root [lindex $entry 1]
     set keyed {}
     foreach inst [dict get $domains $root] {
