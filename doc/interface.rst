@@ -80,7 +80,7 @@ following table.
 =====  ==============  ===============================================================
 Bit    Name            Set when
 =====  ==============  ===============================================================
-0      enabled         the channel was enabled for the whole epoch
+0      enabled         the channel ran from the epoch edge's own sample on
 1      sd_valid        enabled and ``res_depth`` is 3 or more
 2      carrier_lock    enabled and abs(IP) > 2 abs(QP) for this epoch's prompt correlators
 3      code_lock       enabled and abs(IP) + abs(QP) >= ``LOCK_THRESHOLD``
@@ -117,7 +117,8 @@ Pad                  Dir    Edge      Clock          Meaning
 ===================  =====  ========  =============  ======================================================
 
 Bands 0 and 1 have their pads on the north edge and bands 2 and 3 on the
-south edge. ``spi_miso`` is driven 0 while ``spi_cs_n`` is high.
+south edge. ``spi_miso`` is driven 0 while ``spi_cs_n`` is high, and in
+every bit of a frame but the 32 data bits of a read.
 
 3 Band registers
 ================
@@ -170,13 +171,16 @@ cycles (Landfall-CMC specification, section 4.1), so a write to
 same rules as a written word. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
 channel's ``G2_INIT`` and ``G2_OUTPUT``) is read by the sample domain
 without a handshake. It must be written only while the channels that use
-it are disabled.
+it are disabled. A ``CODE_LENGTH`` or ``G1_LENGTH`` of 0, the reset value,
+acts as 16,384 chips.
 
 A channel is restarted by clearing its enable bit and setting it again in
 a later write. While a channel is disabled its sample-domain logic is
 clock-gated and its history depth is 0. On enable it starts from code
 chip 0 with zero NCO phases, zero correlators and its loop's integral
-state cleared.
+state cleared. A restart without a new write starts from the word in
+use, which the loop engine may have updated since the last write, and not
+from the base.
 
 The start of a channel begins in the first cycle in which its enable bit
 reads 1, which is the cycle before ``cfg_ready`` of the write that sets
@@ -187,6 +191,12 @@ takes its start words at the third ``adc_clk`` edge after that, and the
 core side sees it running two ``core_clk`` edges after that sample edge.
 The words taken at the start follow the write rules of the Landfall-CMC
 specification, section 4.3.
+
+The start and the epoch toggle cross to the sample clock separately. When
+they arrive within about one sample period of each other, either epoch
+can be the channel's first whole one, and the order is free. The
+``enabled`` flag of a result means that the channel ran from the epoch
+edge's own sample on.
 
 The loop engine's updates of a restarted channel are dropped from the
 first cycle of the start until the first epoch strobe after the start
@@ -331,7 +341,12 @@ implement 0x0D, so there an access to it reads 0 and sets
 ``STATUS.access_error``. From release 1.3 it is ``ALARM_MASK``, and no
 access to it sets ``access_error``.
 A write of 0 or of a value above 24 to ``CMC_DEPTH`` is stored as 1 or 24.
-A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. The pair bits of
+A write below 2048 to ``EPOCH_PERIOD`` is stored as 2048. Each clamp acts
+on the field, [4:0] of ``CMC_DEPTH`` and [23:0] of ``EPOCH_PERIOD``, and
+the other bits of the write are ignored, so a write of 0x20 to
+``CMC_DEPTH`` stores 1. A write to ``EPOCH_PERIOD`` also sets the length
+of the running epoch, and an epoch that has already counted the new
+period ends at once. The pair bits of
 ``SLOT_CONFIG`` are, from bit 4 up, the band pairs (0,1), (0,2), (0,3),
 (1,2), (1,3) and (2,3).
 
