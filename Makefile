@@ -42,8 +42,9 @@ all:
 # Routed layouts that the project's checks and the hand-off read
 # ----------------------------------------------------------------------------
 
-# rel13: release 1.3, the metal-only ECO of eco/release_1_3.mk on the 1.2
-# chip, with the band of release 1.2; rel12: release 1.2, the ECOs of
+# rel20: the 143.22 MHz grade of revision 2.0, laid out from synthesis,
+# which builds release 2.1. rel13: release 1.3, the metal-only ECO of
+# eco/release_1_3.mk on the 1.2 chip, with the band of release 1.2; rel12: release 1.2, the ECOs of
 # eco/release_1_2.mk on the 1.1 databases; eco: release 1.1, the timing ECO
 # of eco/eco.mk on the 1.0 databases; base: release 1.0's databases as the
 # layout flow builds them. A level's own LEVEL_ROUTED_* values stand before
@@ -89,6 +90,12 @@ ROUTED_SUFFIX  :=
 ROUTED_TARGET  := handoff
 else
 $(error ROUTED is rel20, rel13, rel12, eco or base)
+endif
+
+# Releases 1.0 to 1.3 rebuild their layouts from the RTL before release
+# 2.1 changed the band, so their flows and ECOs run at tag v2.0
+ifneq ($(ROUTED),rel20)
+$(error ROUTED=$(ROUTED): the flows of releases 1.0 to 1.3 run at tag v2.0, commit 9447d93)
 endif
 # $(1) level: its routed views, databases and sign-off report
 routed_views   = $(LEVEL_BUILD)/$(1)/$(or $($(1)_ROUTED_DIR),$(ROUTED_DIR))
@@ -428,7 +435,7 @@ ci:
 ifeq ($(ROUTED),rel20)
 # Release 2.0: the 143.22 MHz grade, both levels from the 1.3 sources to GDS
 # in folders of their own, their sign-off, and the project's checks on them
-SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff unit-alarm-latch unit-alarm-mask \
+SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff unit-alarm-latch unit-alarm-mask unit-carrier \
                  cmc_band-equiv-routed \
                  cmc_band-check-routed cmc_band-check-bad cmc_chip-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \

@@ -176,8 +176,8 @@ set_output_delay -clock core_clk -min 0.0  [get_ports {scan_out[*]}]
 if {$mode ne "scan_shift"} {
     # scan_en is held at 0 in func, so every scan multiplexer passes its
     # functional input and scan_in reaches no register. The band's timing
-    # view cannot carry that case analysis and keeps its scan arcs into the
-    # sample domain, which are bounded like a crossing instead.
+    # view cannot carry that case analysis and keeps its scan arcs, which
+    # are bounded like a crossing instead.
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 }
 
