@@ -148,8 +148,8 @@ No.  Matches                                     Modes     1.3 (ns)    2.0 (ns) 
 B5   ``rst_n`` to every clear pin                all       7.519, 40   6.982, 40     ``flow/grade_2_0/cmc_band.sdc``
                                                            in S        in S
 B7   ``core_clk`` to ``adc_clk``                 F L V     7.519       6.982         ``flow/grade_2_0/cmc_band.sdc``
-B8   ``scan_in`` to the SCD pins of sample       F L V     7.519       6.982         ``flow/grade_2_0/cmc_band.sdc``
-     flip-flops
+B8   ``scan_in`` to the SCD pins of sample       F L V     7.519       none from     ``flow/grade_2_0/cmc_band.sdc``
+     flip-flops                                                        release 2.1
 B9   ``adc_clk`` to ``core_clk``                 F L V     7.519       6.982         ``flow/grade_2_0/cmc_band.sdc``
 C10  ``scan_in[9:0]`` to the first register of   F L       7.519       6.982         ``flow/grade_2_0/cmc_chip.sdc``
      each chain
@@ -158,6 +158,11 @@ C15  ``core_clk`` to ``spi_sck``                 F L       7.519       6.982    
 L2   ``scan_in[9:0]`` to the first register of   L only    7.519       6.982         ``flow/cmc_chip/flow_constraints.tcl``,
      each chain                                                                      shared with release 1.3
 ===  ==========================================  ========  ==========  ============  ==========================================
+
+From release 2.1 both band chains start on a ``core_clk`` register
+(Landfall-CMC specification, section 12), so no scan input reaches the
+sample domain and the grade's band file has no B8, which would match no
+path.
 
 Two other figures follow the period. The alarm pins' two cycles of C8
 give 13.964 ns in place of 15.038 ns, and the band's port delays of
@@ -183,6 +188,8 @@ points that the comments cannot settle are listed below.
   band's file must be repeated there.
 - The band's timing views are written in ``view``, which is ``func``
   without driving cells and with ``scan_en`` free. The view writer leaves
-  out every exception with ``-to`` (B7 to B9), so the view's arc from
-  ``scan_in`` into the sample domain is timed without B8. That is tighter
-  than the band's own file, and the chip bounds the same arc again by C10.
+  out every exception with ``-to`` (B7 to B9), so in release 1.3 the
+  view's arc from ``scan_in`` into the sample domain is timed without B8.
+  That is tighter than the band's own file, and the chip bounds the same
+  arc again by C10. From release 2.1 the arc ends on a ``core_clk``
+  register.

@@ -660,3 +660,164 @@ table.
        written from it for the grade runs at 7.519 ns.
      - The row gives both grades.
      - Document only.
+
+6 Revision 2.1
+==============
+
+Revision 2.1 changes the band's carrier-phase measurement (Landfall-CMC
+specification, section 14.4). Its documents were reviewed against the
+requirements alone, without the RTL, the model or the run records, by
+working the turn at and around its edges, ``IF_WORD`` at 0, just below
+2\ :sup:`32`, at 2\ :sup:`31` and at fs/4, writes to ``IF_WORD`` while
+channels run and start, the dither near multiples of fs/8, fs/16 and
+fs/4, the slip of the epoch edge, the code NCO, the resets and the scan
+rule through the two documents, and by recomputing their figures with
+short scripts: the period of the dither register, the 9/16 cycle range,
+the 0.012 and 0.074 cycle bounds over every start value and dither
+alignment, and the register count. The turn's uniqueness, the range, the
+mixer bound, the dither's period, the code NCO's claim and the slip
+figure at 10 kHz were found sound. The review found the cases in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - error
+     - Section 4.3 listed only the loop engine and the writes of
+       ``CARRIER_WORD`` and ``CODE_WORD`` as flipping the load toggle,
+       while the ports document had a write to ``IF_WORD`` start a load.
+       With ``IF_WORD`` 0, a channel at 0xFFFE6600 (turn -1) and the
+       loops open, a write of 0xFFFF0000 (turn 0) would under section 4.3
+       wait for some other load, and the count would trail the nominal by
+       about a cycle a sample until one came. The cycle in which the
+       monitor reads ``IF_WORD`` was not given either.
+     - Section 4.3 has the moved bits flip the toggle, as a written word
+       does, with the loop window's rule, says that a channel started
+       while they are pending starts with the bits moved last, and gives
+       the stream header as the cycle in which the monitor takes
+       ``IF_WORD`` and ``CHIP_WORD``. The ports document says the same.
+     - Own check ``make unit-carrier``, case "IF written live": six
+       running channels across a write of ``IF_WORD`` from 0 to
+       0xF8000000, each channel's ``res_sd`` within its offset bound two
+       epochs after the write; a copy of the reference whose turn ignores
+       the write fails.
+   * - N2
+     - error
+     - The last row of the outcome table of ports section 6.2 still said
+       that with ``ALARM_MASK`` at 0 every port behaves as in revision 1.2
+       apart from 0x0D, ``CHIP_ID[7:0]`` = 0x13 and chain 9, which is
+       false of release 2.1.
+     - The row is limited to release 1.3 and names the band's change and
+       0x21 for release 2.1.
+     - Document only.
+   * - N3
+     - error
+     - Section 14.4 gave 41 added band registers, which is 2 x 8 + 25. The
+       band has six channels (section 1.1), so the count is 37.
+     - The row gives 2 x ``CHANNELS`` + 25, 37 at six channels.
+     - Document only.
+   * - N4
+     - error
+     - The reason of the new scan start rule in section 12 rested on the
+       hold delay that a scan input needs in shift, while section 11.2
+       says that the tester's window needs none. Both hold: the chip's
+       pads are driven 8 to 12 ns after the falling edge, while the
+       band's own constraints give its scan inputs a minimum input delay
+       of 0.1 ns.
+     - The rule now names the band's own port budget and its 0.1 ns
+       minimum as the cause, and says that the chip's pads need no such
+       delay.
+     - Sign-off slack of the band in both modes (all items pass on the
+       2.1 layout). The first layout of the 2.1 RTL, whose chain 0 began
+       on the sample branch, missed func setup by 0.253 ns on
+       ``scan_in[0]`` to an SCD pin (record runs/release_2_1.rst).
+   * - N5
+     - error
+     - With both band chains starting and ending on ``core_clk``
+       registers, the chain that holds the sample branch runs core,
+       sample, core, against "within each edge the flip-flops are ordered
+       by functional domain".
+     - The rule allows the one ``core_clk`` register that the end rule
+       moves to a chain's end, with a lockup latch at each pass.
+     - Own check ``make scan-shift``: every chain shifts exactly as many
+       cycles as it has flip-flops on the routed netlists.
+   * - N6
+     - error
+     - Section 14.4 said that the revision keeps the benches of 2.0 and
+       named no miss and no test of the new rules. The locked band bench's
+       run ``config`` fails on the 2.1 RTL, and the locked chip bench
+       expects ``CHIP_ID`` 0x434D4313.
+     - Section 14.4 lists the misses with their reasons, and section 13.1
+       names the two unit testbenches of the turn and the dither.
+     - Listed misses in signoff/pending. Own check ``make unit-carrier``.
+   * - N7
+     - ambiguity
+     - The turn at a channel's start, the bits that a restart takes and
+       the reset values of the turn, the ``IF_WORD[31:28]`` copy and its
+       pending mark were not stated, so a channel started after a word
+       write with the loops open could be read as running with a turn of
+       0 until a load.
+     - Section 4.1 says that the turn is taken with the start words and
+       at every load, from the copy that the loads carry, and which
+       resets clear the copy, its mark and the turns.
+     - Not covered by a test. The loop engine starts a load after every
+       epoch, so a wrong start turn would last only the channel's partial
+       first epoch, which no result counts, and would leave a constant
+       offset in c(e) and m(e), which no second difference or change over
+       N epochs shows.
+   * - N8
+     - ambiguity
+     - The consequence of the 0.012 cycle bound for second differences
+       was not given. Near a multiple of fs/4 the error swings with
+       ``acc`` and, open loop with 1 ms epochs, leaves up to 0.029 cycle
+       in s(e) at about fs/4 + 100 Hz, while the bound alone allows 0.048.
+     - Section 4.1 gives the largest open-loop figure, about 0.03 cycle
+       (0.027 in the project's own computation), and says that a closed
+       loop passes a share of it.
+     - Own check ``make unit-carrier``, dither bench: six satellites
+       within 15 Hz of fs/4 in noise with proportional loops read 8 to 23
+       in 2\ :sup:`-12` cycle. The window at about 100 Hz from the
+       multiple is not run by any bench.
+   * - N9
+     - ambiguity
+     - Section 14.4 claimed the results of revision 2.0 for words with a
+       turn of 0 away from multiples of 1/8 cycle a sample. Revision 2.0
+       also errs near multiples of fs/16 and fs/32, and the dither lowers
+       the mix's mean coherent gain by 2.6% (10.6% at a step edge), which
+       moves ``code_lock`` against a fixed threshold.
+     - The claim is dropped. Section 4.1 gives the gain figures and
+       section 14.4 says what changes against revision 2.0.
+     - Document only.
+   * - N10
+     - ambiguity
+     - The crossing table of section 7 did not name the copy of
+       ``IF_WORD[31:28]``.
+     - Its NCO words row names it.
+     - Sign-off crossings of the band (its list names the copy).
+   * - N11
+     - editorial
+     - Section 4.5 gave 2.4 x 10\ :sup:`-4` cycle at 10 kHz for a slip,
+       while an edge that slips and slips back in consecutive epochs puts
+       twice that into s(e).
+     - Both figures are given.
+     - Document only.
+   * - N12
+     - editorial
+     - Section 4.1 compared the mixer's phase with the phase that the
+       monitor reports, which is latched once an epoch, where the bound
+       holds for each sample's own {whole cycles, ``acc``}.
+     - The sentence compares each sample's phase.
+     - Document only.
+   * - N13
+     - editorial
+     - Section 4.1 called 0.012 cycle the table's own angle error, which
+       is 0.0113 cycle; the dither adds less than 0.0005.
+     - The sentence gives both parts.
+     - Document only.

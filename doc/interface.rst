@@ -166,9 +166,13 @@ the loop's new base. A read returns the word in use, as last updated by
 the loop engine or by a write. When a write and the loop engine's update
 of the same word fall in one cycle, the write wins and that update is
 lost. ``IF_WORD[31:28]`` also sets each channel's turn of whole carrier
-cycles (Landfall-CMC specification, section 4.1), so a write to
-``IF_WORD`` reaches the channels with the NCO load that it starts, by the
-same rules as a written word. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
+cycles (Landfall-CMC specification, section 4.1). A write to ``IF_WORD``
+marks those bits pending, and they move and start an NCO load once no
+load is in flight and no channel of the band is starting, so every
+running channel takes them at that load and a channel that starts later
+takes them with its start words (Landfall-CMC specification, section
+4.3). The nominal carrier takes the new ``IF_WORD`` from the next stream
+header. The code configuration (``G1_*``, ``G2_*``, ``CODE_LENGTH`` and a
 channel's ``G2_INIT`` and ``G2_OUTPUT``) is read by the sample domain
 without a handshake. It must be written only while the channels that use
 it are disabled. A ``CODE_LENGTH`` or ``G1_LENGTH`` of 0, the reset value,
@@ -629,9 +633,13 @@ software written for revision 1.2 writes 0x0D     the write sets ``ALARM_MASK[3:
 (refused in revision 1.2)                         ``access_error``; from the first update after it the
                                                   pins whose bits it set are 0, until an update follows
                                                   a write of 0 there
-``ALARM_MASK`` at 0, after ``rst_n`` or from the  every port behaves exactly as in revision 1.2, apart from
-first update made with it at 0                    an access to 0x0D (read as ``ALARM_MASK``, no
-                                                  ``access_error``), a read of ``CHIP_ID``, whose bits
-                                                  [7:0] read 0x13, and in ``scan_shift`` the length of
-                                                  chain 9 (Landfall-CMC specification, section 12)
+``ALARM_MASK`` at 0, after ``rst_n`` or from the  in release 1.3, every port behaves exactly as in
+first update made with it at 0                    revision 1.2, apart from an access to 0x0D (read as
+                                                  ``ALARM_MASK``, no ``access_error``), a read of
+                                                  ``CHIP_ID``, whose bits [7:0] read 0x13, and in
+                                                  ``scan_shift`` the length of chain 9 (Landfall-CMC
+                                                  specification, section 12); release 2.1 differs from
+                                                  1.3 further by the band's carrier-phase measurement
+                                                  and ``CHIP_ID[7:0]`` = 0x21 (Landfall-CMC
+                                                  specification, section 14.4)
 ================================================  =========================================================
