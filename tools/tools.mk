@@ -473,9 +473,12 @@ cmc_chip-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
 # ----------------------------------------------------------------------------
 
 # One sample-clock leaf net of the band with its resistance scaled up, which
-# delays a cluster of channel flip-flops by several nanoseconds
+# delays a cluster of channel flip-flops by several nanoseconds. The delay
+# must stay under half a sample period, or the skew check takes the late
+# sinks for inverted ones and stops before its insertion and skew lines:
+# on the 2.1 band 25,000 did that, and 1,000 adds about 5 ns
 SPOIL_PIN    = g_channel[0].u_channel.code_acc[0]$$_DFF_PP0_/CLK
-SPOIL_FACTOR = 25000
+SPOIL_FACTOR = 1000
 
 $(TIMING_DIR)/cmc_band_bad.spef: $(FLAT_BAND_VIEWS)/cmc_band.spef scripts/spoil_spef.tcl tools/tools.mk
 	@mkdir -p $(TIMING_DIR)
