@@ -597,3 +597,45 @@ them. The figures below come from ``make cmc_chip-figures``,
   grade's clock. ``CHIP_ID`` reads 0x434D4313 as in release 1.3, so the
   grade is told apart by the part's marking and the board's clock, not by
   a register (specification, section 14.3.7).
+
+17 Release 2.1, the band's carrier phase
+========================================
+
+Release 2.1 keeps the grade of release 2.0 and changes the band's
+carrier-phase measurement (specification, sections 4.1 and 14.4). Both
+levels are laid out again from synthesis, so every view of the band is
+new, and a chip must be built from release 2.1's views alone (``make
+handoff`` writes them into ``build/rel20/handoff/``). The band's outline,
+pins, supply pins and port budgets are those of release 2.0. The figures
+below come from the release's ``make signoff`` (runs 68 and 69,
+runs/make_signoff_2_1.txt, runs/integration_figures_2_1.txt).
+
+- Software. ``CHIP_ID`` reads 0x434D4321. ``IF_WORD`` may be 0 or take
+  any value with channel words on either side of it. A write to
+  ``IF_WORD`` reaches the channels' turns at one NCO load and the nominal
+  carrier at the next stream header, so the second differences of the
+  epoch that the write falls in, and of the two after it, carry the
+  change; software that changes ``IF_WORD`` while tracking should clear
+  ``CONTROL[0]`` around it as for the ``EPOCH_PERIOD`` write
+  (specification, section 14.3.2). The dither lowers the mean coherent
+  gain by 2.6%, so a ``LOCK_THRESHOLD`` set at the edge of a signal's
+  envelope may need 2.6% less.
+- Scan. Both band chains start on a ``core_clk`` register: chain 2b holds
+  3,733 ``core_clk`` flip-flops, and chain 2b + 1 the other 203, the 3,531
+  of the sample branch between two lockup latches and one ``core_clk``
+  register at its end (3,734 in all). The chip's chains 8 and 9 are
+  stitched anew. The tester's patterns are those of release 2.1's
+  netlists.
+- Clock arrival at the band pins (slow corner): 1.46 to 1.92 ns for
+  ``core_clk``. Insertion from the pads at the slow corner: ``core_clk``
+  4.69 ns (5.44 ns to the lockup latches in shift), sample clocks 2.68 ns,
+  ``spi_sck`` 1.12 ns, all within 6.0 ns.
+- Skew. ``core_clk`` chip-wide is 0.537 ns at the slow corner and 0.163 ns
+  at the fast corner, within the 0.7 ns of the specification (2.0: 0.820
+  ns at slow); the spine's registers arrive from 3.93 ns and the bands'
+  up to 4.47 ns. Each sample clock's skew is 0.145 ns (slow).
+- Flat timing of the chip and its four bands: worst setup +0.334 ns (slow,
+  ``func``), worst hold +0.083 ns (fast); with the metal fill extracted,
+  +0.185 ns and +0.064 ns.
+- Electrical. Every net of the chip meets its load limit, so the spine
+  register that drove 323 fF in release 2.0 no longer stands open.

@@ -766,6 +766,28 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 399,188 um2
      - release_signoff_2_0.txt
+   * - 68
+     - 389e4c3
+     - band 2.1, ``make signoff`` from an empty folder
+     - SIGNOFF OPEN
+     - func +0.314
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 898,055 um2
+     - release_2_1.rst
+   * - 69
+     - 389e4c3
+     - chip 2.1, same ``make signoff``
+     - SIGNOFF OPEN
+     - func +0.385
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 388,868 um2
+     - release_2_1.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
@@ -815,3 +837,11 @@ before run 65 had written the chip's row of signoff.csv, so its record
 check had no row. The grade's trials, none of them recorded, are in
 grade_2_0.rst. The routed band and chip of release 2.0 are shown in
 cmc_band_routed_2_0.png and cmc_chip_routed_2_0.png.
+
+Runs 68 and 69 are release 2.1's ``make signoff`` from an empty build
+folder in a clean checkout of 389e4c3, with no step run again
+(make_signoff_2_1.txt). Its trials in the working checkout, the first
+band layout among them, which missed func setup by 0.253 ns on a scan
+input, are in release_2_1.rst, none of them recorded. The routed band and
+chip of release 2.1 are shown in cmc_band_routed_2_1.png and
+cmc_chip_routed_2_1.png.

@@ -28,19 +28,19 @@ cmc_band_1_2,synth_cells,39742
 cmc_band_1_2,timed_endpoints,45056
 cmc_band_1_2,wire_length_um,2.3067e+06
 cmc_band_2_0,bench_channel_update_cycles,8
-cmc_band_2_0,cell_area_um2,888305
+cmc_band_2_0,cell_area_um2,898055
 cmc_band_2_0,core_area_um2,2.091e+06
 cmc_band_2_0,die_area_um2,2.12548e+06
-cmc_band_2_0,excepted_endpoints,17171
-cmc_band_2_0,exceptions,11
-cmc_band_2_0,hold_slack_ns,0.079456
+cmc_band_2_0,excepted_endpoints,17268
+cmc_band_2_0,exceptions,10
+cmc_band_2_0,hold_slack_ns,0.081529
 cmc_band_2_0,max_delays_ns,46.982
 cmc_band_2_0,period_ns,6.982
-cmc_band_2_0,power_mw,15.0263
-cmc_band_2_0,setup_slack_ns,0.18821
-cmc_band_2_0,synth_cells,40119
-cmc_band_2_0,timed_endpoints,45056
-cmc_band_2_0,wire_length_um,2.34455e+06
+cmc_band_2_0,power_mw,14.8274
+cmc_band_2_0,setup_slack_ns,0.314474
+cmc_band_2_0,synth_cells,40506
+cmc_band_2_0,timed_endpoints,45280
+cmc_band_2_0,wire_length_um,2.39606e+06
 cmc_band_eco,bench_channel_update_cycles,8
 cmc_band_eco,cell_area_um2,852011
 cmc_band_eco,core_area_um2,2.091e+06
@@ -97,19 +97,19 @@ cmc_chip_1_3,setup_slack_ns,0.032762
 cmc_chip_1_3,synth_cells,16035
 cmc_chip_1_3,timed_endpoints,19767
 cmc_chip_1_3,wire_length_um,1.90256e+06
-cmc_chip_2_0,cell_area_um2,399188
+cmc_chip_2_0,cell_area_um2,388868
 cmc_chip_2_0,core_area_um2,1.04082e+07
 cmc_chip_2_0,die_area_um2,1.56238e+07
-cmc_chip_2_0,excepted_endpoints,13161
+cmc_chip_2_0,excepted_endpoints,13156
 cmc_chip_2_0,exceptions,17
-cmc_chip_2_0,hold_slack_ns,0.122643
+cmc_chip_2_0,hold_slack_ns,0.106236
 cmc_chip_2_0,max_delays_ns,21.982
 cmc_chip_2_0,multicycles,3
 cmc_chip_2_0,period_ns,6.982
-cmc_chip_2_0,setup_slack_ns,0.118749
-cmc_chip_2_0,synth_cells,15979
-cmc_chip_2_0,timed_endpoints,19768
-cmc_chip_2_0,wire_length_um,1.97108e+06
+cmc_chip_2_0,setup_slack_ns,0.385018
+cmc_chip_2_0,synth_cells,16024
+cmc_chip_2_0,timed_endpoints,19769
+cmc_chip_2_0,wire_length_um,1.8353e+06
 cmc_chip_eco,cell_area_um2,371166
 cmc_chip_eco,core_area_um2,1.04082e+07
 cmc_chip_eco,die_area_um2,1.56238e+07
