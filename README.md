@@ -2,7 +2,7 @@
 
 Landfall-CMC is a four-band GNSS code-carrier coherency monitor for
 augmentation-system reference stations, built in IHP SG13G2 with a
-143.22 MHz core clock (release 2.0; 132.99 MHz in release 1.3). Each of four identical band partitions (`cmc_band`,
+143.22 MHz core clock (releases 2.0 and 2.1; 132.99 MHz in release 1.3). Each of four identical band partitions (`cmc_band`,
 hardened once and placed four times) tracks six channels of its band (L1,
 L2, L5 or E5b) from 2-bit samples, closes carrier and code loops, and keeps
 a phase history. The chip top (`cmc_chip`) holds the pad ring, an SPI
@@ -11,70 +11,80 @@ each satellite across bands and tests code-carrier divergence, and three
 SRAMs for the cross-band histories and the alarm log. Eleven SRAMs are
 used in all.
 
-![Routed chip, release 2.0](runs/cmc_chip_routed_2_0.png)
+![Routed chip, release 2.1](runs/cmc_chip_routed_2_1.png)
 
-Release 2.0 (tag `v2.0`) is a 143.22 MHz speed grade of release 1.3: the
-same function, cycle for cycle, with `core_clk` at 6.982 ns (14 x 10.23
-MHz) in place of 7.519 ns. Both levels are laid out again from synthesis
-of the 1.3 sources as a flow variant with folders of its own
-(`ROUTED=rel20`, the default), with the constraints of
-`flow/grade_2_0/` and the kit's cell and pad Liberty read by every stage.
-The band's outline, the chip's die, the pads and the macro places are
-those of 1.x. Both levels meet timing at 6.982 ns at every corner and in
-both modes, and every layout check of the sign-off passes.
+Release 2.1 (tag `v2.1`) mends the band's carrier-phase measurement and
+keeps the 143.22 MHz grade of release 2.0 (`core_clk` at 6.982 ns, 14 x
+10.23 MHz). Each channel's whole-cycle count now follows its frequency
+within half a sample rate of `IF_WORD`, so a zero IF, or any IF with
+channel words on both sides of 0, no longer raises false phase-jump and
+divergence records, and the carrier phase index is dithered, so a
+satellite near a multiple of fs/8 no longer shows false phase
+accelerations of up to 0.12 cycle (specification, sections 4.1 and
+14.4). `CHIP_ID` reads 0x434D4321. Both levels are laid out again from
+synthesis with the grade's settings (`ROUTED=rel20`, the default), with
+the constraints of `flow/grade_2_0/` and the kit's cell and pad Liberty
+read by every stage. The band's outline, the chip's die, the pads and the
+macro places are those of 1.x. Both levels meet timing at 6.982 ns at
+every corner and in both modes, and every layout check of the sign-off
+passes.
 
-**Release 2.0 is not signed off in full.** Its `make signoff` from an
-empty build folder (runs 64 and 65, commit 1e59ef8) gave SIGNOFF OPEN at
-both levels, not SIGNOFF PASS, and its `--release` runs FAIL on the same
-open items. The locked benches fail some runs at 6.982 ns for reasons of
-the benches (the band's `loop_start` at 3.5 core cycles a sample, and six
-chip runs whose sample clocks and SPI counts are tied to 7.519 ns), so
-their netlist runs, coverage and mutants, and the chip's power and IR
-drop, which need the chip bench's workload, stand open. The chip-wide
-`core_clk` skew at the slow corner (0.820 ns) is over its 0.7 ns limit,
-and one spine register drives 323 fF against 300 fF at the slow corner.
-Each item is in [signoff/pending](signoff/pending) with its cause, and
-the grade's own benches (`make grade-loop-start`, `make grade-chip`)
-cover the bench cases at the grade's clocks where they can. Release notes:
-[doc/release_notes_2_0.rst](doc/release_notes_2_0.rst); layout record:
-[runs/grade_2_0.rst](runs/grade_2_0.rst).
+**Release 2.1 is not signed off in full.** Its `make signoff` from an
+empty build folder (runs 68 and 69, commit 389e4c3) gave SIGNOFF OPEN at both
+levels, not SIGNOFF PASS. The locked benches fail some runs for reasons
+of the benches: the band's `loop_start` at 3.5 core cycles a sample and
+its `config`, whose code-error saturation case needs an undithered mixer
+at a zero word; six chip runs whose sample clocks and SPI counts are
+tied to 7.519 ns; and the chip runs that expect release 1.3's `CHIP_ID`.
+Their netlist runs, coverage and mutants, and the chip's power and IR
+drop, which need the chip bench's workload, stand open. Each item is in
+[signoff/pending](signoff/pending) with its cause. The unit benches of
+the carrier turn and dither (`make unit-carrier`) and the grade's own
+benches (`make grade-loop-start`, `make grade-chip`) cover the new rules
+and the bench cases at the grade's clocks where they can. Release notes:
+[doc/release_notes_2_1.rst](doc/release_notes_2_1.rst); layout record:
+[runs/release_2_1.rst](runs/release_2_1.rst).
 
-Release 1.3 (tag `v1.3`, 132.99 MHz) stays as released and buildable:
-`make signoff ROUTED=rel13` from an empty build folder at commit d08aa10
-rebuilt releases 1.0 to 1.3 to their digests and gave SIGNOFF PASS on
-both 1.3 configurations (runs 62 and 63, 37 of 37 steps,
-runs/make_signoff_1_3_clean.txt).
+Release 2.0 (tag `v2.0`, commit 9447d93) is the same grade with release
+1.3's function. Releases 1.0 to 1.3 rebuild their layouts from the RTL
+before release 2.1's change of the band, so their flows, ECO scripts and
+patches, which stay in `eco/`, run at tag `v2.0`: there `make signoff
+ROUTED=rel13` from an empty build folder rebuilt releases 1.0 to 1.3 to
+their digests and gave SIGNOFF PASS on both 1.3 configurations (runs 62
+and 63, at commit d08aa10, runs/make_signoff_1_3_clean.txt). At later
+commits the Makefile stops any `ROUTED` but `rel20`.
 
 ## Targets and measured results
 
 The following table compares the specification's targets with the
-figures of release 2.0 (runs 64 and 65, `make signoff` of commit 1e59ef8
-from an empty build folder, and the project's checks in the same run),
-with release 1.3's beside them (runs 57 to 63). Timing is sign-off's, on
+figures of release 2.1 (runs 68 and 69, `make signoff` of commit 389e4c3 from an
+empty build folder, and the project's checks in the same run), with
+release 2.0's beside them (runs 64 and 65). Timing is sign-off's, on
 extracted parasitics with 5% OCV and the kit's cell Liberty, at the slow
 corner (1.08 V, 125 C) for setup and the worst corner for hold. A target
 marked open stands in [signoff/pending](signoff/pending).
 
-| Target | Specification | 2.0 (6.982 ns) | 1.3 (7.519 ns) |
+| Target | Specification | 2.1 (6.982 ns) | 2.0 (6.982 ns) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | band and chip SIGNOFF OPEN (runs 64, 65); `--release` FAIL on the open items (runs 66, 67) | SIGNOFF PASS (runs 57 to 63) |
-| Core clock, func, band | slack >= 0 | setup +0.188 ns, hold +0.079 ns | +0.246, +0.040 ns |
-| Core clock, func, chip | slack >= 0 | setup +0.119 ns, hold +0.123 ns | +0.033, +0.071 ns |
-| Core clock, scan_shift | 40 ns | band setup +0.754, chip +1.229 ns | +0.826, +1.374 ns |
-| Flat timing across the hierarchy, with and without fill | slack >= 0 | +0.195 / +0.079 ns; with fill +0.074 / +0.077 ns | +0.270 / +0.019 ns; with fill +0.137 / +0.034 ns |
-| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.87 ns (5.56 to the lockup latches in shift), sample clocks 2.58, spi_sck 1.47 ns | core_clk 4.61 ns |
-| Skew, core_clk chip-wide | at most 0.7 ns | 0.820 ns (slow), 0.312 ns (fast): open | 0.427 ns (slow) |
-| Skew, each sample clock | at most 0.6 ns | 0.141 ns | 0.186 ns |
-| Clock-pin slew, typical | at most 150 ps | band 71 ps, chip 65 ps | 63, 97 ps |
-| Hold buffers | under 8% of cell area | band 1.60%, chip 5.00% (runs/hold_buffers_2_0.rst) | band 0.42%, chip 4.36% |
-| Static IR drop | 1.0% band, 2.0% top | band 0.042%; chip not measured (open: no workload at the grade's clocks) | 0.037%, 0.51% |
-| Electrical (slew, load, fanout) | Liberty's and the SDC's | band passes; chip passes but for one register at 323 fF of 300 fF (open) | passes |
+| Sign-off verdict | SIGNOFF PASS | band and chip SIGNOFF OPEN (runs 68 and 69) | band and chip SIGNOFF OPEN (runs 64, 65) |
+| Core clock, func, band | slack >= 0 | setup +0.314 ns, hold +0.082 ns | +0.188, +0.079 ns |
+| Core clock, func, chip | slack >= 0 | setup +0.385 ns, hold +0.127 ns (+0.106 ns in scan_shift) | +0.119, +0.123 ns |
+| Core clock, scan_shift | 40 ns | band setup +0.770, chip +1.586 ns | +0.754, +1.229 ns |
+| Flat timing across the hierarchy, with and without fill | slack >= 0 | +0.334 / +0.083 ns; with fill +0.185 / +0.064 ns | +0.195 / +0.079 ns; with fill +0.074 / +0.077 ns |
+| Insertion delay from each clock pad | at most 6.0 ns | core_clk 4.69 ns (5.44 to the lockup latches in shift), sample clocks 2.68, spi_sck 1.12 ns | core_clk 4.87 ns (5.56 to the lockup latches in shift), sample clocks 2.58, spi_sck 1.47 ns |
+| Skew, core_clk chip-wide | at most 0.7 ns | 0.537 ns (slow), 0.163 ns (fast) | 0.820 ns (slow): open |
+| Skew, each sample clock | at most 0.6 ns | 0.145 ns | 0.141 ns |
+| Clock-pin slew, typical | at most 150 ps | band 69 ps, chip 75 ps | 71, 65 ps |
+| Hold buffers | under 8% of cell area | band 1.98%, chip 4.35% (runs/hold_buffers_2_0.rst) | band 1.60%, chip 5.00% |
+| Static IR drop | 1.0% band, 2.0% top | band 0.039%; chip not measured (open: no workload at the grade's clocks) | 0.042%; chip not measured |
+| Electrical (slew, load, fanout) | Liberty's and the SDC's | both levels pass | chip: one register at 323 fF of 300 fF (open) |
 | Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 (1.x's floorplan kept) | same |
-| DRC, LVS | clean | both levels clean (the band with the kit's extra rules); chip's own layout with the kit's extra rules: drc pass, 3 of 3 (runs/extra_drc_2_0.txt) | clean |
-| Coverage and mutants | sign-off's bars | not measured (open): a locked bench run fails at 6.982 ns at each level | met |
+| DRC, LVS | clean | {DRC} | both clean; chip with the kit's extra rules 3 of 3 |
+| Coverage and mutants | sign-off's bars | not measured (open): locked bench runs fail at each level | not measured (open) |
+| Carrier turn and dither (own unit benches) | no false record; s(e) well below 0.071 cycle | zero IF: largest s(e) 1 in 2^-12 cycle (before the mend 4,095); fs/4 within 15 Hz: 8 to 23 (before 20 to 392) | not met (the faults) |
 | Channel result spacing | at most 8 core cycles | 8 | 8 |
-| Spare cells | 1 to 2% of cell area | band 798 (1.35%), spine 475 (1.92%), after the tree | 855 (1.44%), 456 (1.75%) |
-| Power (typical, workload) | none | band 15.03 mW; chip not measured | 13.9, 73.3 mW |
+| Spare cells | 1 to 2% of cell area | band 741 (1.24%), spine 418 (1.71%), after the tree | band 798 (1.35%), spine 475 (1.92%) |
+| Power (typical, workload) | none | band 14.83 mW; chip not measured | 15.03 mW; chip not measured |
 
 ## RTL freeze
 
@@ -91,10 +101,26 @@ from synthesis.
 
 Release 1.2 changes the RTL of `chip_regs`, `alarm_log` and the chip top
 by `eco/rtl_1_2.patch` alone, and release 1.3 by `eco/rtl_1_3.patch` after
-it, each applied to a copy; `rtl/` still holds the sources that releases
-1.0 and 1.1 were built from.
+it, each applied to a copy. Release 2.1 changes the band in `rtl/` itself
+(`track_channel`, `band_regs`, `cmc_band` and the new `carrier_dither`)
+and the chip's `CHIP_ID` by `eco/rtl_2_1.patch` after the other two, so
+`rtl/` holds release 2.1's band and the spine of releases 1.0 and 1.1, and
+`rel21-sources` writes the copy that the chip's synthesis reads.
 
 ## What is closed and what is open
+
+Release 2.1 closed the two faults of the band's carrier phase with a
+test for each that fails on release 2.0's RTL and passes on 2.1's
+(`make unit-carrier`, each also failing on a spoiled reference); the
+specification, the ports document and the band model for the new rules,
+with their review (design review, section 6, rows N1 to N13); the two
+texts on the SPI arming; the ten behaviours that the documents left open;
+both levels laid out again with timing met at every corner and in both
+modes and every layout check passing; the chip-wide skew and the spine
+register's load, which 2.0 left open, now pass on the new layout. Open
+in 2.1, each in [signoff/pending](signoff/pending): the locked benches'
+runs named above and what rests on them, and the chip's power and IR
+drop. Further weaknesses of 2.1 are listed in the table below.
 
 Release 2.0 closed: specification revision 2.0 with its review (design
 review, section 5, rows R1 to R7); the grade's flow variant with one
@@ -106,12 +132,12 @@ reweighed; the grade's own benches; the project's checks on the 2.0
 layouts but the chip-wide skew; and release 1.3's open items (the
 exception by name, the 1.3 digests, the mask compare's bad case, the
 spine count, a 1.3 `make signoff` from an empty folder with no step run
-again). Open in 2.0, each in [signoff/pending](signoff/pending): the
-locked benches' runs at 6.982 ns and what rests on them (netlist runs,
-coverage, mutants, the chip's power and IR drop), the chip-wide
-`core_clk` skew at the slow corner (0.820 ns), one spine register's load
-(323 fF of 300 fF). The items below are
-those of releases 1.0 to 1.3.
+again). Open in 2.0: the locked benches' runs at 6.982 ns and what
+rests on them (netlist runs, coverage, mutants, the chip's power and IR
+drop), which stay open in 2.1, and the chip-wide `core_clk` skew at the
+slow corner (0.820 ns) and one spine register's load (323 fF of 300 fF),
+which pass on the 2.1 layout. The items below are those of releases 1.0
+to 1.3.
 
 Closed: the specification, interface and review table ([doc/](doc/));
 the RTL of every unit of both levels; both testbenches from the
@@ -195,6 +221,12 @@ listed in the following table.
 | The chip's first 1.3 `make signoff` from an empty build failed its sign-off step on a missing prerequisite (the 1.3 RTL's synthesis); the fixed step passed when run again in the same build folder | closed: `make signoff ROUTED=rel13` from an empty folder at d08aa10 passed 37 of 37 steps with no step run again (runs 62, 63) |
 | The hold-report sessions of the 2.0 chip, with one Liberty, read 0.03 to 0.09 ns above sign-off in `scan_shift` and 0.048 ns below it at slow `func` (fast `func` equal) | not traced; sign-off's figure is the one that counts (runs/hold_buffers_2_0.rst) |
 | The `make signoff` of 2.0 rebuilds the chip's route once more after its sign-off step, because a later step's phony band hand-off rewrites the band's views with the same bytes and newer dates | the rebuilt chip database has the same MD5 (5a7cc947) as the one sign-off judged |
+| 2.1: the dithered table's own angle error (0.0113 cycle) sweeps slowly for a carrier near a multiple of fs/4, which leaves up to about 0.03 cycle in the second difference open loop at about 100 Hz from the multiple with 1 ms epochs (specification, section 4.1) | open; no bench runs that window, and a finer table or a warped index would cut it |
+| 2.1: a channel's start turn is not observable at the ports, because the load after every epoch takes the turn again and a wrong first turn would leave only a constant offset | by reasoning (design review, row N7); no test |
+| 2.1: a write to `IF_WORD` during a channel's start or in the loop window between the stream header and the last update is not run by any bench | listed; the unit bench runs a write while channels run |
+| 2.1: the dither bench's bound (150 in 2^-12 cycle) rests on its own model of the proportional loop and of the noise, and it runs one seed | listed; the earlier RTL reads up to 392 on the same run |
+| 2.1: the locked band bench's `CODE_WORD` sweep reads a loop update equal to the written base as a winning write; the changed correlators meet that case at seed 1 | listed in signoff/pending; seeds 2 and 3 pass; the model prints the case |
+| 2.1: the chip-wide `core_clk` skew fell from 0.820 to 0.537 ns at the slow corner with the tree's settings unchanged; the cause (the band's new views and placement) was not traced | the skew check passes; the figure is the run's |
 
 ## Tools
 
@@ -211,43 +243,46 @@ which tool runs each step; their command lines live in `tools/`.
     make ci
 
 runs every CI step and ends with one summary line: the tool check, the
-phase-monitor, dump-writer, alarm-latch and alarm-mask unit benches and
+phase-monitor, dump-writer, carrier turn and dither, alarm-latch and
+alarm-mask unit benches and
 the grade's own benches (`grade-loop-start`, `grade-chip`), the band's
 and the chip's `signoff run --only lock,design,bench,coverage,mutants` on
-the 2.0 configurations (SIGNOFF OPEN, with the locked benches' listed
-misses), the band's 2.0 flow through detailed placement with its gate
+the grade's configurations (SIGNOFF OPEN, with the locked benches' listed
+misses), the band's flow through detailed placement with its gate
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the equivalence check of the placed band
 netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed band, and `signoff run --early` on the synthesized
 chip. `.ci/run` installs the system packages and calls it. The chip's
-bench needs the band's routed netlist, so CI builds the band's 2.0 layout.
-A clean checkout of commit 88e8edb passed CI (8 of 8 steps) in 9 min
-59 s with four threads, four sign-off jobs and an empty HOME, beside the
-release's `make signoff`; a clean checkout of c9770f6, the release commit's tree but for records, passed CI (8 of 8 steps) in 15 min 43 s beside the release's `make handoff`.
+bench needs the band's routed netlist, so CI builds the band's layout.
+A clean checkout of commit 389e4c3, release 2.1's build tree, passed CI
+(8 of 8 steps) in 11 min 47 s with four threads, four sign-off jobs and
+an empty HOME, beside the release's `make signoff`.
 
 ## Building
 
 `make` rebuilds every result from the committed files into `build/`.
-`ROUTED` chooses the release whose layouts the targets build and read
-(default `rel20`, release 2.0; also `rel13`, `rel12`, `eco` for 1.1 and
-`base` for 1.0), and `THREADS=N` the thread count of every step (default
+`ROUTED` chooses the release whose layouts the targets build and read:
+`rel20`, the 143.22 MHz grade, which builds release 2.1, is the only value
+that runs at this commit, and `rel13`, `rel12`, `eco` (1.1) and `base`
+(1.0) run at tag `v2.0`. `THREADS=N` sets the thread count of every step (default
 8, the count of every signed-off layout; layouts repeat exactly only at a
 fixed count, and a step stamped with another count is redone).
 
-`make signoff` builds release 2.0 from the 1.3 sources (`rtl/` with
-`eco/rtl_1_2.patch` and `eco/rtl_1_3.patch` applied to a copy) to GDS at
-both levels, in folders of its own under `build/rel20/`, with the
+`make signoff` builds release 2.1 (the band from `rtl/`, the chip from
+`rtl/` with `eco/rtl_1_2.patch`, `eco/rtl_1_3.patch` and
+`eco/rtl_2_1.patch` applied to a copy) to GDS at both levels, in folders of its own under `build/rel20/`, with the
 constraints of `flow/grade_2_0/` and the kit's Liberty at every stage. It
 signs the band and then the chip off with `signoff/cmc_band_2_0.toml` and
 `signoff/cmc_chip_2_0.toml` (recorded), and runs every project check on
-the 2.0 layouts, each with its failing bad input: routed equivalence of
+the layouts, each with its failing bad input: routed equivalence of
 the band, floorplan and scan checks, scan shift, four-state, flat timing,
 insertion and skew, fill-aware flat timing, the band view check, the
 integration figures, hold buffers (`runs/hold_buffers_2_0.rst`), the unit
-benches and the grade's own benches (`grade-loop-start`, `grade-chip`).
+benches, the carrier benches (`unit-carrier`) and the grade's own benches
+(`grade-loop-start`, `grade-chip`).
 
-`make signoff ROUTED=rel13` rebuilds releases 1.0, 1.1 and 1.2 to their
+At tag `v2.0`, `make signoff ROUTED=rel13` rebuilds releases 1.0, 1.1 and 1.2 to their
 own digests (`eco-base-check`, `rel11-check`, `rel12-check`, each with a
 wrong digest that must fail), applies the metal-only ECO of release 1.3
 to the 1.2 chip and checks the 1.3 chip database and GDS against their
@@ -282,7 +317,7 @@ for 1.x).
 | `model/`, `tb/`, `tests/` | reference models, testbenches, unit benches and test inputs |
 | `designs/`, `signoff/` | sign-off design descriptions, configurations, locked limits, pending list |
 | `flow/` | constraints, flow settings and hooks of each level |
-| `eco/` | release 1.1's ECO and release 1.2's patches, functional ECO and spare cells: rounds, make steps and the digests of releases 1.0 and 1.1 |
+| `eco/` | the ECOs and patches of releases 1.1 to 1.3 (run at tag `v2.0`), release 2.1's `CHIP_ID` patch and sources, and the spare-cell script |
 | `scripts/` | CI driver, floorplan check, scan trace, flat timing and skew scripts |
 | `tools/` | tool command lines, synthesis script and tool notes |
 | `runs/` | runs table, run records and layout pictures |
