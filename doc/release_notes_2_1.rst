@@ -118,7 +118,9 @@ cmc_chip    SIGNOFF OPEN, run 69: 23 passed;
 Only SIGNOFF PASS counts as signed off, so neither level is. Every other check passed
 at both levels, among them slack at every corner and in both modes,
 electrical, clocks, crossings, sdc, equiv, rtl, routing, antenna, drc and
-lvs, the grid, the placement and the locked die-area goals. The chip's
+lvs, the grid, the placement and the locked die-area goals. The kit's
+extra DRC rules pass on each level's own layout: in the band's sign-off,
+and on the chip's GDS, 3 of 3 in 41 minutes (runs/extra_drc_2_1.txt). The chip's
 electrical check, which release 2.0 left open on one spine register's
 load, passes. Of the run's 31 steps 30 passed; the one failure,
 ``cmc_chip-skew-bad``, was the bad check's spoiled net, which delayed its

@@ -79,7 +79,7 @@ marked open stands in [signoff/pending](signoff/pending).
 | Static IR drop | 1.0% band, 2.0% top | band 0.039%; chip not measured (open: no workload at the grade's clocks) | 0.042%; chip not measured |
 | Electrical (slew, load, fanout) | Liberty's and the SDC's | both levels pass | chip: one register at 323 fF of 300 fF (open) |
 | Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 (1.x's floorplan kept) | same |
-| DRC, LVS | clean | {DRC} | both clean; chip with the kit's extra rules 3 of 3 |
+| DRC, LVS | clean | both levels clean (the band with the kit's extra rules); chip's own layout with the kit's extra rules: drc pass, 3 of 3 (runs/extra_drc_2_1.txt) | both clean; chip with the kit's extra rules 3 of 3 |
 | Coverage and mutants | sign-off's bars | not measured (open): locked bench runs fail at each level | not measured (open) |
 | Carrier turn and dither (own unit benches) | no false record; s(e) well below 0.071 cycle | zero IF: largest s(e) 1 in 2^-12 cycle (before the mend 4,095); fs/4 within 15 Hz: 8 to 23 (before 20 to 392) | not met (the faults) |
 | Channel result spacing | at most 8 core cycles | 8 | 8 |
