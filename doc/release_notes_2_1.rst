@@ -212,6 +212,7 @@ Each stands in ``signoff/pending`` with its cause, or is listed here.
 465a5366, chip routed database ef1d62c7 and chip GDS 55753721, the bytes
 that the sign-off judged. The manifests show the clone as dirty by
 ``runs/signoff.csv`` and ``runs/hold_buffers_2_0.rst``, which the run
-writes and the release commits. CI passed on a clean checkout of 389e4c3
-(8 of 8 steps, 11 min 47 s) with four threads, four sign-off jobs and an
-empty HOME, beside the release's ``make signoff``.
+writes and the release commits. CI passed on clean checkouts of 389e4c3
+(8 of 8 steps, 11 min 47 s, beside the release's ``make signoff``) and of
+7d4c570 (8 of 8 steps, 9 min 49 s), with four threads, four sign-off jobs
+and an empty HOME.

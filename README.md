@@ -257,7 +257,9 @@ chip. `.ci/run` installs the system packages and calls it. The chip's
 bench needs the band's routed netlist, so CI builds the band's layout.
 A clean checkout of commit 389e4c3, release 2.1's build tree, passed CI
 (8 of 8 steps) in 11 min 47 s with four threads, four sign-off jobs and
-an empty HOME, beside the release's `make signoff`.
+an empty HOME, beside the release's `make signoff`, and a clean checkout
+of 7d4c570, with the bad checks' new scale and the release's records,
+passed in 9 min 49 s.
 
 ## Building
 
