@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Release 2.1's sources are release 1.3's with the metal revision of 2.1
-# applied after its patches, in a copy of their own. The band's change is
-# in the sources themselves.
-REL21_PATCHES := $(REL13_PATCHES) eco/rtl_2_1.patch
+# and the chip model's CHIP_ID of 2.1 applied after its patches, in a copy
+# of their own. The band's change is in the sources themselves.
+REL21_PATCHES := $(REL13_PATCHES) eco/rtl_2_1.patch eco/bench_2_1.patch
 REL21_SRC     := $(BUILD)/rel21/src
 
 .PHONY: rel21-sources
