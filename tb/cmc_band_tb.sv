@@ -212,12 +212,33 @@ module cmc_band_tb;
         return {quantize(sum_i), quantize(sum_q)};
     endfunction
 
+    // Data offset between the band's sample edges and the samples in bench
+    // order, as the model found it, for the alternating stimulus
+    int alternate_offset;
+
+    // Mixed values of (5, 5) and (-5, -5) in turn at a carrier phase of 0.
+    // The sample meets table entry 0 where the band's dither byte at its
+    // edge is 128 or more and entry 7 where it is below: (+1, +3) and
+    // (-1, -3) on entry 0, (+3, +1) and (-3, -1) on entry 7
+    function automatic bit [3:0] alternate_sample(longint index);
+        longint band_edge;
+        bit     entry_zero;
+        band_edge  = model.sample_count - alternate_offset;
+        if (band_edge < 0) band_edge = 0;
+        entry_zero = dither_at(band_edge) >= 8'd128;
+        case ({entry_zero, index[0]})
+            2'b10:   return 4'b0001;
+            2'b11:   return 4'b1011;
+            2'b00:   return 4'b0100;
+            default: return 4'b1110;
+        endcase
+    endfunction
+
     function automatic bit [3:0] next_sample(longint index);
         case (data_kind)
             DATA_WHITE:  return data_rng.next() >> 7;
             DATA_SIGNAL: return signal_sample(index);
-            // +1 and -1 on both inputs in turn
-            DATA_ALTERNATE: return index[0] ? 4'b1010 : 4'b0000;
+            DATA_ALTERNATE: return alternate_sample(index);
             default:     return 4'b0000;
         endcase
     endfunction
@@ -778,9 +799,13 @@ module cmc_band_tb;
         end
     endtask
 
+    // A point whose loop update leaves the word equal to the written base
+    // is read and compared, but tells neither order, so it is no part of
+    // the boundary
     typedef struct {
         int offset;
         bit updated;
+        bit untold;
     } sweep_point_t;
 
     sweep_point_t code_points[$];
@@ -791,12 +816,19 @@ module cmc_band_tb;
     function automatic void check_sweep(sweep_point_t points[$], string what);
         int last_updated;
         int first_written;
+        int untold;
         last_updated  = -1000;
         first_written = 1000;
+        untold        = 0;
         foreach (points[p]) begin
+            if (points[p].untold) begin
+                untold++;
+                continue;
+            end
             if (points[p].updated && points[p].offset > last_updated) last_updated = points[p].offset;
             if (!points[p].updated && points[p].offset < first_written) first_written = points[p].offset;
         end
+        if (untold > 0) $display("%s sweep: %0d point(s) with an update equal to the written base left out", what, untold);
         if (last_updated == -1000 || first_written == 1000) begin
             fail($sformatf("%s sweep never crossed the loop engine update", what));
         end else if (last_updated >= first_written) begin
@@ -886,14 +918,16 @@ module cmc_band_tb;
             repeat (40) @(negedge core_clk);
             for (int k = 0; k < channels; k++) begin
                 if (k == code_channel) begin
+                    bit untold;
                     read_raw(channel_address(k, R_CODE_WORD), value);
-                    code_points.push_back('{seen_code, model.resolve_code_write(k, value)});
+                    untold = value == model.code_base[k] && model.words_known[k] && model.code_word[k] == value;
+                    code_points.push_back('{seen_code, model.resolve_code_write(k, value), untold});
                 end else begin
                     read_register(channel_address(k, R_CODE_WORD), value);
                 end
                 if (k == carrier_channel) begin
                     read_raw(channel_address(k, R_CARRIER_WORD), value);
-                    carrier_points.push_back('{seen_carrier, model.resolve_carrier_write(k, value)});
+                    carrier_points.push_back('{seen_carrier, model.resolve_carrier_write(k, value), 1'b0});
                 end else begin
                     read_register(channel_address(k, R_CARRIER_WORD), value);
                 end
@@ -909,14 +943,22 @@ module cmc_band_tb;
     // Code error of +1.0
     // ------------------------------------------------------------------------
 
-    // Alternating samples at a zero carrier word cancel over an even number
-    // of samples, and 650 core cycles are 200.0 sample periods to 0.05 ns.
-    // With chips of +1, -1, +1 and about 201 samples the late replica holds
-    // +1 over the first whole epoch while the early one changes sign in it,
-    // so IL = QL = 0 and IE is not where that change falls at an odd sample.
+    // At a zero carrier word the dithered table index takes entry 0 or 7 by
+    // the band's dither byte, and samples chosen for that entry give mixed
+    // values of (5, 5) and (-5, -5) in turn, which cancel over an even
+    // number of samples. With chips of +1, -1, +1 and about 201 samples the
+    // late replica holds +1 over the first whole epoch while the early one
+    // changes sign in it, so IL = QL = 0 and IE is not where that change
+    // falls at an odd sample.
     task automatic check_code_saturation();
         int chip_samples;
 
+        if (model.offsets.size() != 1) begin
+            fail($sformatf("code error of +1.0: %0d data offsets open, one needed for the dithered stimulus",
+                           model.offsets.size()));
+            return;
+        end
+        alternate_offset = model.offsets[0];
         enable_channels(10'h0);
         write_register(A_LOOP_CLOSE, 32'h0);
         write_register(A_G1_TAPS,     32'h0);
