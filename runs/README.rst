@@ -788,6 +788,28 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 388,868 um2
      - release_2_1.rst
+   * - 70
+     - e6a6a6c
+     - band 2.1, benches changed for the release, ``make signoff`` from an empty folder
+     - SIGNOFF OPEN
+     - func +0.314
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 898,055 um2
+     - release_2_1.rst
+   * - 71
+     - e6a6a6c
+     - chip 2.1, same ``make signoff``
+     - SIGNOFF OPEN
+     - func +0.385
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 388,868 um2
+     - release_2_1.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
@@ -845,3 +867,10 @@ band layout among them, which missed func setup by 0.253 ns on a scan
 input, are in release_2_1.rst, none of them recorded. The routed band and
 chip of release 2.1 are shown in cmc_band_routed_2_1.png and
 cmc_chip_routed_2_1.png.
+
+Runs 70 and 71 are release 2.1's ``make signoff`` from an empty build
+folder in a clean checkout of e6a6a6c, with the benches changed for the
+release and no step run again (make_signoff_2_1_benches.txt). Its
+layouts are byte for byte those of runs 68 and 69 (equal MD5 of the band
+GDS and of the chip's routed database and GDS), and so are its timing
+and area figures and the band's power and IR drop.

@@ -130,7 +130,8 @@ The chip bench expects ``CHIP_ID`` 0x434D4313. Its runs ``spi_frames``
 and ``resets`` fail on that value alone: built from a scratch copy of the
 patched bench and model with the expected value set to 0x434D4321, both
 pass (BENCH PASS). ``alarm_mask`` and ``cases_1_2`` fail on it too, beside
-their reasons of the grade (specification, section 14.3.8).
+their reasons of the grade (specification, section 14.3.8). Section 6
+gives the runs with the benches changed for the release.
 
 5 The release's sign-off
 ========================
@@ -174,3 +175,47 @@ Not run for this release: the ``--release`` sign-off runs, which would
 fail on the same open items; the kit's extra DRC rules on the band, which
 its own sign-off runs, are in it, and those on the chip's GDS passed 3
 of 3 in 41 minutes (extra_drc_2_1.txt).
+
+6 The benches changed for the release
+=====================================
+
+The band bench (tb/cmc_band_tb.sv) and the chip bench's model (by
+eco/bench_2_1.patch) took the changes of specification section 14.4
+after the release's tag; nothing else changed.
+
+The band bench's run ``config`` at 6.982 ns in the simulator, with the
+kit's memory models, before the sign-off:
+
+=====  ======================  ============================  ==================
+Seed   Code error of +1.0 met  ``CODE_WORD`` points left out  Boundary (offsets)
+=====  ======================  ============================  ==================
+1      6 times                 1 (base 3333273e)             18 / 19
+2      3 times                 0                             18 / 19
+3      6 times                 1 (base 3333412a)             18 / 19
+=====  ======================  ============================  ==================
+
+Each check was seen to fail on a bad input, in scratch copies: with the
+data offset one sample off, the code-error case is met 0 times and the
+run fails (``no epoch with IL = QL = 0 and IE not 0``); with every sweep
+point marked as untold, it fails with ``CODE_WORD sweep never crossed the
+loop engine update``.
+
+``signoff run --only bench,gatesim`` of the band and ``--only bench`` and
+``--only gatesim`` of the chip, each with its own output folder in the
+working checkout, then showed ``config``, ``spi_frames`` and ``resets``
+passing in the bench and on both netlists from every start, and
+``alarm_mask`` and ``cases_1_2`` failing only on the clear sweep
+(``clear of pin 2: the sweep from -2 to 1 did not cross the update``),
+after their ``CHIP_ID`` reads passed. The sign-off flagged the pending
+rows that no longer failed, and they were removed.
+
+``make signoff`` then ran from an empty build folder in a clean clone of
+e6a6a6c at 8 threads and 12 sign-off jobs, in 88 minutes, with no step
+run again: 31 of 31 steps passed (make_signoff_2_1_benches.txt). Both
+levels gave SIGNOFF OPEN on the items of signoff/pending alone, the band
+with 25 checks passed (run 70) and the chip with 23 (run 71). The band's
+one failing run is ``loop_start``; the chip's are the six runs and four
+sample-clock items of release 2.0. The layouts are byte for byte those
+of runs 68 and 69 (band GDS 465a5366, chip database ef1d62c7, chip GDS
+55753721), and every timing, area, hold-buffer and band power figure
+equals theirs.
