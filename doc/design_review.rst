@@ -754,9 +754,12 @@ following table.
        named no miss and no test of the new rules. The locked band bench's
        run ``config`` fails on the 2.1 RTL, and the locked chip bench
        expects ``CHIP_ID`` 0x434D4313.
-     - Section 14.4 lists the misses with their reasons, and section 13.1
-       names the two unit testbenches of the turn and the dither.
-     - Listed misses in signoff/pending. Own check ``make unit-carrier``.
+     - Section 14.4 states the benches' changes for the revision and the
+       runs that still miss with their reasons, and section 13.1 names
+       the two unit testbenches of the turn and the dither.
+     - Band run ``config`` and chip runs ``spi_frames`` and ``resets``,
+       with their netlist runs. Listed misses in signoff/pending. Own
+       check ``make unit-carrier``.
    * - N7
      - ambiguity
      - The turn at a channel's start, the bits that a restart takes and

@@ -10,9 +10,10 @@ Release 2.1 mends two faults of the band's carrier-phase measurement that
 raised alarm records for satellites with no jump and no divergence, and
 keeps the 143.22 MHz grade of release 2.0 (``core_clk`` at 6.982 ns). Both
 levels are laid out again from synthesis with the grade's settings
-(``ROUTED=rel20``). The release is tag ``v2.1``; its ``make signoff`` ran
-at commit 389e4c3. Run numbers refer to runs/README.rst, and the layout
-trials and the faults' figures are recorded in runs/release_2_1.rst.
+(``ROUTED=rel20``). The release is tag ``v2.1``, with the benches changed
+for it at commit e6a6a6c (section 2), where its ``make signoff`` ran.
+Run numbers refer to runs/README.rst, and the layout trials, the faults'
+figures and the bench runs are recorded in runs/release_2_1.rst.
 
 **Release 2.1 is not signed off in full.** Both levels meet timing at
 6.982 ns at every corner and in both modes, and every check of the layout
@@ -81,6 +82,17 @@ six satellites within 15 Hz of fs/4, in noise      20 to 392 (fail)   8 to 23
 the same 320 kHz off the multiple                  9 to 18            11 to 23
 =================================================  =================  =================
 
+The benches of release 2.0 take three changes for the release
+(specification, section 14.4). The band bench's case of a code error of
++1.0 chooses each sample at a zero carrier word for the table entry that
+the dither gives its sample edge, so that the mixed values still
+alternate and cancel. Its ``CODE_WORD`` sweep leaves out of the boundary
+a point whose loop update equals the written base, which no read can
+order, and still checks that point's read. The chip bench's model
+expects ``CHIP_ID`` 0x434D4321 (eco/bench_2_1.patch, applied after the
+1.3 patches). With them the band's run ``config`` and the chip's runs
+``spi_frames`` and ``resets`` pass, in the bench and on both netlists.
+
 3 Layout
 ========
 
@@ -103,16 +115,20 @@ the same 320 kHz off the multiple                  9 to 18            11 to 23
 ==========
 
 The ``make signoff`` ran from an empty build folder in a clean clone of
-commit 389e4c3 at 8 threads (runs/make_signoff_2_1.txt).
+commit e6a6a6c at 8 threads, with no step run again, and all 31 of its
+steps passed (runs/make_signoff_2_1_benches.txt). Its layouts are byte
+for byte those of the tag's first ``make signoff`` (runs 68 and 69, at
+389e4c3), so every figure below is the same in both.
 
 ==========  ====================================================
 Level       ``make signoff`` (recorded)
 ==========  ====================================================
-cmc_band    SIGNOFF OPEN, run 68: 25 passed; open: bench,
-            coverage, mutants, gatesim
-cmc_chip    SIGNOFF OPEN, run 69: 23 passed;
+cmc_band    SIGNOFF OPEN, run 70: 25 passed; open: bench,
+            coverage, mutants, gatesim (the ``loop_start`` run)
+cmc_chip    SIGNOFF OPEN, run 71: 23 passed;
             open: bench, coverage, mutants,
-            gatesim, power, ir, levels
+            gatesim (six runs and the sample clocks' periods),
+            power, ir, levels
 ==========  ====================================================
 
 Only SIGNOFF PASS counts as signed off, so neither level is. Every other check passed
@@ -122,19 +138,14 @@ lvs, the grid, the placement and the locked die-area goals. The kit's
 extra DRC rules pass on each level's own layout: in the band's sign-off,
 and on the chip's GDS, 3 of 3 in 41 minutes (runs/extra_drc_2_1.txt). The chip's
 electrical check, which release 2.0 left open on one spine register's
-load, passes. Of the run's 31 steps 30 passed; the one failure,
-``cmc_chip-skew-bad``, was the bad check's spoiled net, which delayed its
-sinks by more than half a sample period on the new band, so the skew
-check stopped on its own sanity check before the lines that the bad
-check looks for. Scaled by 1,000 in place of 25,000 (commit 343a183), it
-makes both bad checks fail as they must, run again in the same build
-folder.
+load, passes.
 
 5 Figures beside 2.0
 ====================
 
 Sign-off's figures, slow corner for setup and the worst corner for hold,
-beside release 2.0's (runs 64 and 65):
+beside release 2.0's (runs 64 and 65); 2.1's are those of runs 70 and 71,
+equal to runs 68 and 69:
 
 ==========  ==========  ==============  ==============  ==============  ==============
 Level       Mode        Setup 2.0 (ns)  Setup 2.1 (ns)  Hold 2.0 (ns)   Hold 2.1 (ns)
@@ -152,8 +163,8 @@ hold paths are at the fast corner: a channel's ``corr_late_i`` to
 ``latch_late_i`` (+0.082 ns) and, in the chip, the SPI request toggle to
 its synchronizer in ``scan_shift`` (+0.106 ns).
 
-The project's checks in the same run (runs/make_signoff_2_1.txt), beside
-2.0's:
+The project's checks in the same run (runs/make_signoff_2_1_benches.txt,
+equal to runs/make_signoff_2_1.txt), beside 2.0's:
 
 =====================================  ======================  ======================
 Figure                                 2.0                     2.1
@@ -179,40 +190,32 @@ The chip's power and IR drop are not measured, as in 2.0 (section 6).
 
 Each stands in ``signoff/pending`` with its cause, or is listed here.
 
-- Band bench ``loop_start`` at 6.982 ns, as in 2.0, and ``config``: its
-  check of a code error of +1.0 needs an undithered mixer at a zero
-  carrier word, and at seed 1 its ``CODE_WORD`` sweep meets a loop update
-  equal to the written base, which it takes for a winning write (seeds 2
-  and 3 pass). With their netlist runs, coverage and mutants. The
-  locked file and the change it would need: tb/cmc_band_tb.sv,
-  ``check_code_saturation`` (line 917), would need a data pattern
-  that cancels on both table entries that the dither picks at a zero
-  word, and ``check_sweep`` (line 791) would need to leave out a point
-  whose update equals the written base.
+- Band bench ``loop_start`` at 6.982 ns, as in 2.0, with its netlist
+  runs; coverage and mutants, which need every run to pass.
 - Chip bench at 6.982 ns: the six runs and four sample-clock items of
-  2.0, and ``spi_frames`` and ``resets``, which expect ``CHIP_ID``
-  0x434D4313 (with the value changed to 0x434D4321 in a scratch copy,
-  both pass); ``alarm_mask`` and ``cases_1_2`` expect it too. The locked
-  file and the change: eco/bench_1_3.patch, line 9, would set
-  ``CHIP_ID_VALUE`` in model/chip_model.sv to 32'h434D_4321.
+  2.0, with their netlist runs, coverage and mutants. ``alarm_mask`` and
+  ``cases_1_2`` read ``CHIP_ID`` as expected and fail on the clear sweep
+  alone.
 - The chip's power and IR drop at the grade's workload, as in 2.0.
 - Open from 1.3 and unchanged: the cut-off part of the clock-activity
   hold during a held alarm is not forced by the chip bench.
 - Weaknesses of 2.1, listed in the README: the residual 0.03 cycle near
   fs/4 + 100 Hz, which no bench runs; a start turn that the ports cannot
   show; ``IF_WORD`` writes during a start or in the loop window, which no
-  bench runs; the dither bench's single seed and its own loop model.
+  bench runs; the dither bench's single seed and its own loop model; the
+  band bench's ``CODE_WORD`` sweep point whose update equals the written
+  base, which no read can order and the boundary leaves out.
 
 7 Hand-off and CI
 =================
 
-``make handoff`` in the release's clean clone wrote both levels' folders
-(``build/rel20/handoff/``), with manifests in relative paths
-(runs/handoff_cmc_band_2_1.txt, runs/handoff_cmc_chip_2_1.txt): band GDS
-465a5366, chip routed database ef1d62c7 and chip GDS 55753721, the bytes
-that the sign-off judged. The manifests show the clone as dirty by
-``runs/signoff.csv`` and ``runs/hold_buffers_2_0.rst``, which the run
-writes and the release commits. CI passed on clean checkouts of 389e4c3
-(8 of 8 steps, 11 min 47 s, beside the release's ``make signoff``) and of
-7d4c570 (8 of 8 steps, 9 min 49 s), with four threads, four sign-off jobs
-and an empty HOME.
+``make handoff`` in the clean clone of e6a6a6c, after its ``make
+signoff``, wrote both levels' folders (``build/rel20/handoff/``), with
+manifests in relative paths (runs/handoff_cmc_band_2_1.txt,
+runs/handoff_cmc_chip_2_1.txt): band GDS 465a5366, chip routed database
+ef1d62c7 and chip GDS 55753721, the bytes that the sign-off judged and
+the same as at the tag. The manifests show the clone as dirty by
+``runs/hold_buffers_2_0.rst``, which the run writes and the release
+commits. CI passed on a clean checkout of e6a6a6c (8 of 8 steps, 13 min
+20 s, beside the release's ``make signoff``), with four threads, four
+sign-off jobs and an empty HOME.
