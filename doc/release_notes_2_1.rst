@@ -216,6 +216,7 @@ runs/handoff_cmc_chip_2_1.txt): band GDS 465a5366, chip routed database
 ef1d62c7 and chip GDS 55753721, the bytes that the sign-off judged and
 the same as at the tag. The manifests show the clone as dirty by
 ``runs/hold_buffers_2_0.rst``, which the run writes and the release
-commits. CI passed on a clean checkout of e6a6a6c (8 of 8 steps, 13 min
-20 s, beside the release's ``make signoff``), with four threads, four
-sign-off jobs and an empty HOME.
+commits. CI passed on clean checkouts of e6a6a6c (8 of 8 steps, 13 min
+20 s, beside the release's ``make signoff``) and of 1347ee6, with the
+run's records and documents (8 of 8 steps, 9 min 33 s), each with four
+threads, four sign-off jobs and an empty HOME.

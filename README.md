@@ -263,7 +263,8 @@ bench needs the band's routed netlist, so CI builds the band's layout.
 A clean checkout of commit e6a6a6c, the tree of release 2.1's `make
 signoff` (runs 70 and 71), passed CI (8 of 8 steps) in 13 min 20 s with
 four threads, four sign-off jobs and an empty HOME, beside that `make
-signoff`.
+signoff`, and a clean checkout of 1347ee6, with the run's records and
+documents, passed in 9 min 33 s.
 
 ## Building
 
