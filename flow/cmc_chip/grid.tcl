@@ -24,10 +24,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The ring sits in the room between the pad ring and the core, fed by the
-# core supply pads of every edge
+# core supply pads of every edge. Its upright sides are on TopMetal1 and its
+# level sides on TopMetal2. The kit's recommended rule TM2.bR wants 5.0 um
+# between TopMetal2 lines that run side by side for more than 50 um where one
+# is wider than 5.0 um, so the level sides are 14.0 um wide and 5.0 um apart;
+# both sides fill the same 33 um beside the core.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 14.0} -spacings {3.0 5.0} \
     -core_offsets 4.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44  -followpins -extend_to_core_ring
