@@ -409,7 +409,7 @@ $(1)-ci: $(1)-gate $(1)-equiv
 all: $(1)-place $(1)-picture $(1)-check
 endef
 
-CI_TARGETS := check-tools unit-tests grade-loop-start grade-chip
+CI_TARGETS := check-tools unit-tests grade-loop-start grade-chip tm2-space-cases
 
 include $(wildcard flow/*/level.mk)
 include flow/handoff.mk
@@ -435,7 +435,7 @@ ci:
 ifeq ($(ROUTED),rel20)
 # Release 2.0: the 143.22 MHz grade, both levels from the 1.3 sources to GDS
 # in folders of their own, their sign-off, and the project's checks on them
-SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff unit-alarm-latch unit-alarm-mask unit-carrier \
+SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff tm2-space-cases unit-alarm-latch unit-alarm-mask unit-carrier \
                  cmc_band-equiv-routed \
                  cmc_band-check-routed cmc_band-check-bad cmc_chip-check-routed cmc_chip-check-bad \
                  scan-shift scan-shift-bad four-state four-state-bad \
@@ -495,6 +495,18 @@ SIGNOFF_STEPS := cmc_band-signoff cmc_chip-signoff cmc_band-equiv-routed \
                  hold-report
 
 endif
+
+# ----------------------------------------------------------------------------
+# The project's own deck of the kit's rule TM2.bR
+# ----------------------------------------------------------------------------
+
+# The chip's sign-off runs signoff/decks/topmetal2_wide_space.drc among its
+# decks. Here it runs on a layout of test cases: each case that breaks the
+# rule must give one marker and each other none, so the deck is seen to fail
+# on every bad input among them
+.PHONY: tm2-space-cases
+tm2-space-cases:
+	python3 scripts/tm2_space_cases.py signoff/decks/topmetal2_wide_space.drc $(BUILD)/tm2_space_cases
 
 .PHONY: signoff
 signoff:
