@@ -24,15 +24,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The ring sits in the room between the pad ring and the core, fed by the
-# core supply pads of every edge. Its upright sides are on TopMetal1 and its
-# level sides on TopMetal2. The kit's recommended rule TM2.bR wants 5.0 um
-# between TopMetal2 lines that run side by side for more than 50 um where one
-# is wider than 5.0 um, so the level sides are 14.0 um wide and 5.0 um apart;
-# both sides fill the same 33 um beside the core.
+# core supply pads of every edge. Its upright sides are on TopMetal1, 15 um
+# wide and 3 um apart, 4 um off the core. Its level sides are on TopMetal2,
+# where the kit's recommended rule TM2.bR wants 5 um between lines that run
+# side by side for more than 50 um where one is wider than 5 um: they are
+# 13 um wide and 5 um apart, 6 um off the core. Both reach the same outer
+# edges, 19 um and 37 um off the core, so every TopMetal1 shape of the grid
+# ends where a 15 um level side would have put it.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 14.0} -spacings {3.0 5.0} \
-    -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 13.0} -spacings {3.0 5.0} \
+    -core_offsets {4.0 6.0} -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44  -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20  -pitch 75.60 -offset 13.60 -extend_to_core_ring
