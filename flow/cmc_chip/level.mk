@@ -123,3 +123,10 @@ cmc_chip-gds: cmc_chip-route
 	python3 scripts/gds_dates.py $(LEVEL_BUILD_REAL)/cmc_chip/gds/filled.gds $(LEVEL_BUILD_REAL)/cmc_chip/gds/cmc_chip.gds \
 	  && mv $(LEVEL_BUILD)/cmc_chip/gds/inputs.new $(LEVEL_BUILD)/cmc_chip/gds/inputs.md5
 	@ls -l $(LEVEL_BUILD)/cmc_chip/gds/cmc_chip.gds
+
+# The core ring's south-west corner on TopMetal1, TopVia2 and TopMetal2, from
+# the sealed and filled GDS (runs/cmc_chip_ring_2_1.png)
+.PHONY: cmc_chip-ring-picture
+cmc_chip-ring-picture: cmc_chip-gds
+	klayout -b -r scripts/ring_picture.py -rd gds=$(LEVEL_BUILD_REAL)/cmc_chip/gds/cmc_chip.gds \
+	  -rd png=$(LEVEL_BUILD_REAL)/cmc_chip/ring.png -rd box=300,300,460,400 -rd size=640
