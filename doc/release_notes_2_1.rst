@@ -11,7 +11,9 @@ raised alarm records for satellites with no jump and no divergence, and
 keeps the 143.22 MHz grade of release 2.0 (``core_clk`` at 6.982 ns). Both
 levels are laid out again from synthesis with the grade's settings
 (``ROUTED=rel20``). The release is tag ``v2.1``, with the benches changed
-for it at commit e6a6a6c (section 2), where its ``make signoff`` ran.
+for it at commit e6a6a6c (section 2), where its ``make signoff`` ran. After
+the tag, the chip's core ring changed to meet the kit's recommended rule
+TM2.bR (commit 676b442, section 8); its ``make signoff`` ran there.
 Run numbers refer to runs/README.rst, and the layout trials, the faults'
 figures and the bench runs are recorded in runs/release_2_1.rst.
 
@@ -199,6 +201,12 @@ Each stands in ``signoff/pending`` with its cause, or is listed here.
 - The chip's power and IR drop at the grade's workload, as in 2.0.
 - Open from 1.3 and unchanged: the cut-off part of the clock-activity
   hold during a held alarm is not forced by the chip bench.
+- Known issue of the tag's chip GDS, as of every earlier tag: the core
+  ring's TopMetal2 sides are 15 um wide and 3.0 um apart and break the
+  kit's recommended rule TM2.bR, ``cmc_chip_2_0:drc:rule/TM2.bR``, 2 of
+  'Min. space beside a line wider than 5.0 um, over a run of more than
+  50.0 um, is 5.0 um' at (1896.00, 342.38) and (1896.00, 3777.82) in
+  cmc_chip. Fixed after the tag (section 8); no tag carries the fix.
 - Weaknesses of 2.1, listed in the README: the residual 0.03 cycle near
   fs/4 + 100 Hz, which no bench runs; a start turn that the ports cannot
   show; ``IF_WORD`` writes during a start or in the loop window, which no
@@ -209,14 +217,49 @@ Each stands in ``signoff/pending`` with its cause, or is listed here.
 7 Hand-off and CI
 =================
 
-``make handoff`` in the clean clone of e6a6a6c, after its ``make
+``make handoff`` in the clean clone of 676b442, after its ``make
 signoff``, wrote both levels' folders (``build/rel20/handoff/``), with
 manifests in relative paths (runs/handoff_cmc_band_2_1.txt,
 runs/handoff_cmc_chip_2_1.txt): band GDS 465a5366, chip routed database
-ef1d62c7 and chip GDS 55753721, the bytes that the sign-off judged and
-the same as at the tag. The manifests show the clone as dirty by
-``runs/hold_buffers_2_0.rst``, which the run writes and the release
+30193526 and chip GDS f5c74789, the bytes that runs 72 and 73 judged. The
+tag's chip, with the old core ring, is database ef1d62c7 and GDS 55753721
+(runs 70 and 71). The manifests show the clone as dirty by
+``runs/hold_buffers_2_0.rst``, which the run writes and the repository
 commits. CI passed on clean checkouts of e6a6a6c (8 of 8 steps, 13 min
-20 s, beside the release's ``make signoff``) and of 1347ee6, with the
-run's records and documents (8 of 8 steps, 9 min 33 s), each with four
-threads, four sign-off jobs and an empty HOME.
+20 s) and 1347ee6 (8 of 8, 9 min 33 s) at the tag's layouts, and of
+676b442 (9 of 9, 16 min 40 s, beside its ``make signoff``) and 775fc17
+(9 of 9, 22 min 46 s) with the new core ring, each with four threads,
+four sign-off jobs and an empty HOME.
+
+8 The core ring after the tag
+=============================
+
+The kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2 lines
+that run side by side for more than 50 um where one is wider than 5.0 um.
+The tag's core ring has TopMetal2 sides 15 um wide and 3.0 um apart along
+the north and south edges, which breaks it in two places. The kit's DRC
+deck, with its recommended rules, flags no pair of lines that are both
+wider than 5.0 um, so the sign-off did not show the breaks.
+
+- Ring. Commit 676b442 makes the TopMetal2 sides 13 um wide and 5.0 um
+  apart, 6 um off the core, with their outer edges where they were. The
+  TopMetal1 sides and straps are unchanged, and so are the routed netlist,
+  every cell and every signal wire. Only drawn TopMetal2, its fill and
+  TopVia2 differ from the tag's GDS (the project's mask compare).
+- Check. The chip's sign-off configuration runs the project's deck
+  ``signoff/decks/topmetal2_wide_space.drc`` among its decks. ``make
+  tm2-space-cases`` runs it on eleven cases, five of which break the rule,
+  and fails on any wrong count. On the tag's chip GDS the deck gives the
+  two markers; on the new one, none.
+- Verdicts. The ``make signoff`` of 676b442 from an empty build folder
+  in a clean clone (runs 72 and 73, runs/make_signoff_2_1_ring.txt)
+  gave the band SIGNOFF OPEN with 25 checks passed, and the chip SIGNOFF
+  OPEN with 23 passed, the same items open as in runs 70 and 71. The
+  chip's drc passed 4 of 4 items, the project's deck among them, and its
+  timing, area and hold-buffer figures are those of section 5. The kit's
+  extra DRC rules were not run again on the new chip GDS.
+- A first change, with 14 um sides 4 um off the core (commit b970a19),
+  moved TopMetal1 by 1 um, and the chip's placement and tree came out
+  different. Its ``make signoff`` failed the chip-wide skew check at 0.700
+  ns (slow, ``scan_shift``); it was not kept (runs/core_ring_2_1.rst,
+  section 3).

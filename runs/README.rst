@@ -810,6 +810,28 @@ run 6, and the sign-off's standard-cell area after it.
      - 0
      - 388,868 um2
      - release_2_1.rst
+   * - 72
+     - 676b442
+     - band 2.1, ``make signoff`` from an empty folder with the chip's new core ring
+     - SIGNOFF OPEN
+     - func +0.314
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 898,055 um2
+     - core_ring_2_1.rst
+   * - 73
+     - 676b442
+     - chip 2.1 with the new core ring (TopMetal2 sides 13 um, 5 um apart), same ``make signoff``
+     - SIGNOFF OPEN
+     - func +0.385
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 388,868 um2
+     - core_ring_2_1.rst
 
 Runs 8 to 11 were made with the chip's layout settings of the time, which
 were committed with run 12's (commit 6d1082b). The placed layouts of runs
@@ -874,3 +896,15 @@ release and no step run again (make_signoff_2_1_benches.txt). Its
 layouts are byte for byte those of runs 68 and 69 (equal MD5 of the band
 GDS and of the chip's routed database and GDS), and so are its timing
 and area figures and the band's power and IR drop.
+
+Runs 72 and 73 are release 2.1's ``make signoff`` from an empty build
+folder in a clean checkout of 676b442, with no step run again
+(make_signoff_2_1_ring.txt). The chip's core ring has TopMetal2 sides
+13 um wide and 5 um apart there, for the kit's rule TM2.bR, and the
+chip's drc runs the project's deck for that rule. The band's GDS and the
+chip's cells and signal wires are those of runs 70 and 71; only the
+chip's TopMetal2, its fill and TopVia2 differ (core_ring_2_1.rst, with a
+first change whose ``make signoff`` failed the skew check and which was
+not kept). The ring's corner is shown in cmc_chip_ring_2_1.png, and at
+the tag in cmc_chip_ring_2_1_tag.png; cmc_chip_routed_2_1.png, drawn
+again from the new DEF without the supply grid, is unchanged.

@@ -29,10 +29,22 @@ macro places are those of 1.x. Both levels meet timing at 6.982 ns at
 every corner and in both modes, and every layout check of the sign-off
 passes.
 
+After the tag, the chip's core ring changed (commit 676b442). Its level
+sides, on TopMetal2, are 13 um wide and 5 um apart, as the kit's
+recommended rule TM2.bR asks of TopMetal2 lines wider than 5 um that run
+side by side for over 50 um; at the tag they are 15 um wide and 3 um apart
+and break the rule at two places (known issue below). Every cell, every
+signal wire and every other mask is the tag's: only TopMetal2 and
+TopVia2 differ (runs/core_ring_2_1.rst). The kit's DRC deck does not flag
+two wide TopMetal2 lines facing each other, so the chip's sign-off also
+runs the project's own deck for the rule
+([signoff/decks/topmetal2_wide_space.drc](signoff/decks/topmetal2_wide_space.drc)),
+tested on its own cases by `make tm2-space-cases`.
+
 **Release 2.1 is not signed off in full.** Its `make signoff` from an
 empty build folder gave SIGNOFF OPEN at both levels, not SIGNOFF PASS
-(runs 70 and 71, commit e6a6a6c; its layouts are byte for byte those of
-runs 68 and 69 at tag `v2.1`).
+(runs 72 and 73, commit 676b442, with the new core ring; runs 70 and 71
+at commit e6a6a6c judged the tag's layouts).
 The benches fail some runs at the grade's clock for reasons of the
 benches: the band's `loop_start` at 3.5 core cycles a sample, and six
 chip runs whose sample clocks and SPI counts are tied to 7.519 ns. Their
@@ -59,8 +71,9 @@ commits the Makefile stops any `ROUTED` but `rel20`.
 ## Targets and measured results
 
 The following table compares the specification's targets with the
-figures of release 2.1 (runs 70 and 71, `make signoff` of commit e6a6a6c from an
-empty build folder, and the project's checks in the same run), with
+figures of release 2.1 (runs 72 and 73, `make signoff` of commit 676b442 from an
+empty build folder, and the project's checks in the same run; the
+cells, signal wires and figures are those of runs 70 and 71 at the tag), with
 release 2.0's beside them (runs 64 and 65). Timing is sign-off's, on
 extracted parasitics with 5% OCV and the kit's cell Liberty, at the slow
 corner (1.08 V, 125 C) for setup and the worst corner for hold. A target
@@ -68,7 +81,7 @@ marked open stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | 2.1 (6.982 ns) | 2.0 (6.982 ns) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | band and chip SIGNOFF OPEN (runs 70 and 71) | band and chip SIGNOFF OPEN (runs 64, 65) |
+| Sign-off verdict | SIGNOFF PASS | band and chip SIGNOFF OPEN (runs 72 and 73) | band and chip SIGNOFF OPEN (runs 64, 65) |
 | Core clock, func, band | slack >= 0 | setup +0.314 ns, hold +0.082 ns | +0.188, +0.079 ns |
 | Core clock, func, chip | slack >= 0 | setup +0.385 ns, hold +0.127 ns (+0.106 ns in scan_shift) | +0.119, +0.123 ns |
 | Core clock, scan_shift | 40 ns | band setup +0.770, chip +1.586 ns | +0.754, +1.229 ns |
@@ -81,7 +94,7 @@ marked open stands in [signoff/pending](signoff/pending).
 | Static IR drop | 1.0% band, 2.0% top | band 0.039%; chip not measured (open: no workload at the grade's clocks) | 0.042%; chip not measured |
 | Electrical (slew, load, fanout) | Liberty's and the SDC's | both levels pass | chip: one register at 323 fF of 300 fF (open) |
 | Band outline, chip die | at most 2,126,200 and 15,627,800 um2 | 2,125,477 and 15,623,798 um2 (1.x's floorplan kept) | same |
-| DRC, LVS | clean | both levels clean (the band with the kit's extra rules); chip's own layout with the kit's extra rules: drc pass, 3 of 3 (runs/extra_drc_2_1.txt) | both clean; chip with the kit's extra rules 3 of 3 |
+| DRC, LVS | clean | both levels clean (the band with the kit's extra rules), the chip's drc with the project's TM2.bR deck (0 markers); chip's own layout with the kit's extra rules: drc pass, 3 of 3, on the tag's GDS (runs/extra_drc_2_1.txt), not run again on the new one, whose masks differ only on TopMetal2, its fill and TopVia2 | both clean; chip with the kit's extra rules 3 of 3 |
 | Coverage and mutants | sign-off's bars | not measured (open): bench runs fail at each level (the band's `loop_start`, six chip runs) | not measured (open) |
 | Carrier turn and dither (own unit benches) | no false record; s(e) well below 0.071 cycle | zero IF: largest s(e) 1 in 2^-12 cycle (before the mend 4,095); fs/4 within 15 Hz: 8 to 23 (before 20 to 392) | not met (the faults) |
 | Channel result spacing | at most 8 core cycles | 8 | 8 |
@@ -122,9 +135,12 @@ modes and every layout check passing; the chip-wide skew and the spine
 register's load, which 2.0 left open, now pass on the new layout; the
 band bench's `config` and the chip bench's `spi_frames` and `resets`
 pass, in the bench and on both netlists, with the benches' changes for
-2.1. Open in 2.1, each in [signoff/pending](signoff/pending): the bench
+2.1; and, after the tag, the chip's core ring, which now meets the kit's
+recommended rule TM2.bR, with the project's deck for that rule in the
+chip's sign-off. Open in 2.1, each in [signoff/pending](signoff/pending): the bench
 runs named above and what rests on them, and the chip's power and IR
-drop. Further weaknesses of 2.1 are listed in the table below.
+drop. The GDS of every tagged release breaks TM2.bR (known issue in the
+table below), and further weaknesses of 2.1 are listed there.
 
 Release 2.0 closed: specification revision 2.0 with its review (design
 review, section 5, rows R1 to R7); the grade's flow variant with one
@@ -232,6 +248,8 @@ listed in the following table.
 | 2.1: in the band bench's `CODE_WORD` sweep a loop update that equals the written base cannot be told from a winning write, so that point is left out of the write-against-update boundary (one point at each of seeds 1 and 3) | listed; the model still checks that point's read, and the boundary rests on the other points (offsets 18 and 19 at seeds 1 to 3) |
 | 2.1: the band bench's `loop_start` run (tb/band_loop_start_run.svh, `loaded_cmc`) sums the carrier phase with the unsigned channel word, which holds only for a turn of 0 | listed; its words lie near `IF_WORD`, so the turn is 0 in every case it runs; the file is locked and unchanged |
 | 2.1: the chip-wide `core_clk` skew fell from 0.820 to 0.537 ns at the slow corner with the tree's settings unchanged; the cause (the band's new views and placement) was not traced | the skew check passes; the figure is the run's |
+| Known issue of every tagged release (v1.0 to v2.1): the chip's core ring has TopMetal2 sides 15 um wide and 3.0 um apart along the north and south edges, which breaks the kit's recommended rule TM2.bR: `cmc_chip_2_0:drc:rule/TM2.bR`, 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1896.00, 342.38) and (1896.00, 3777.82) in cmc_chip | found by the project's deck on release 2.1's GDS (the other tags draw the same ring and were not run); fixed after tag v2.1 by commit 676b442 (runs/core_ring_2_1.rst), which no tag carries |
+| The kit's DRC deck, with its recommended rules, gives no TM2.bR marker where both lines are wider than 5 um: on the project's cases it flags only a wide line beside a 2 um one, and on release 2.1's chip GDS it found neither of the ring's two breaks, so the sign-off did not show them | the chip's sign-off runs the project's own deck for the rule (`decks.own`), tested on eleven cases by `make tm2-space-cases`; the kit's other rules were not probed for the same gap |
 
 ## Tools
 
@@ -250,7 +268,8 @@ which tool runs each step; their command lines live in `tools/`.
 runs every CI step and ends with one summary line: the tool check, the
 phase-monitor, dump-writer, carrier turn and dither, alarm-latch and
 alarm-mask unit benches and
-the grade's own benches (`grade-loop-start`, `grade-chip`), the band's
+the grade's own benches (`grade-loop-start`, `grade-chip`), the
+TopMetal2 deck's test cases (`tm2-space-cases`), the band's
 and the chip's `signoff run --only lock,design,bench,coverage,mutants` on
 the grade's configurations (SIGNOFF OPEN, with the benches' listed
 misses), the band's flow through detailed placement with its gate
@@ -260,11 +279,12 @@ netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed band, and `signoff run --early` on the synthesized
 chip. `.ci/run` installs the system packages and calls it. The chip's
 bench needs the band's routed netlist, so CI builds the band's layout.
-A clean checkout of commit e6a6a6c, the tree of release 2.1's `make
-signoff` (runs 70 and 71), passed CI (8 of 8 steps) in 13 min 20 s with
-four threads, four sign-off jobs and an empty HOME, beside that `make
-signoff`, and a clean checkout of 1347ee6, with the run's records and
-documents, passed in 9 min 33 s.
+A clean checkout of commit 676b442, the tree of the `make signoff` with
+the new core ring (runs 72 and 73), passed CI (9 of 9 steps) in 16 min
+40 s with four threads, four sign-off jobs and an empty HOME, beside that
+`make signoff`, and a clean checkout of 775fc17, which adds the ring
+picture's target, passed 9 of 9 in 22 min 46 s, beside its project
+checks.
 
 ## Building
 
@@ -283,8 +303,10 @@ fixed count, and a step stamped with another count is redone).
 to GDS at both levels, in folders of its own under `build/rel20/`, with the
 constraints of `flow/grade_2_0/` and the kit's Liberty at every stage. It
 signs the band and then the chip off with `signoff/cmc_band_2_0.toml` and
-`signoff/cmc_chip_2_0.toml` (recorded), and runs every project check on
-the layouts, each with its failing bad input: routed equivalence of
+`signoff/cmc_chip_2_0.toml` (recorded; the chip's drc runs the project's
+TM2.bR deck as well), and runs every project check on
+the layouts, each with its failing bad input: the TopMetal2 deck's
+test cases, routed equivalence of
 the band, floorplan and scan checks, scan shift, four-state, flat timing,
 insertion and skew, fill-aware flat timing, the band view check, the
 integration figures, hold buffers (`runs/hold_buffers_2_0.rst`), the unit
@@ -309,7 +331,8 @@ each corner in a session of its own), `cmc_chip-gds` (seal ring and
 fill), `<level>-signoff`, `<level>-extra-drc` (the kit's extra DRC rules
 on the level's own layout), `<level>-check-routed`, `<level>-hold`,
 `scan-shift`, `four-state`, `cmc_chip-flat-timing`, `cmc_chip-skew`,
-`cmc_chip-figures` (the integration notes' figures),
+`cmc_chip-figures` (the integration notes' figures), `cmc_chip-ring-picture`
+(the core ring's corner on its upper metals),
 `cmc_chip-fill-timing`, `cmc_band-view-check` and `hold-report`. Release
 1.x's own steps are named `<level>-rel12-...`, `cmc_chip-rel13-...`,
 `rel12-...` and `rel13-...` (eco/release_1_2.mk, eco/release_1_3.mk).
