@@ -132,9 +132,10 @@ power-grid stage:
   and the kit's deck, table topmetal2 with its recommended rules, reports
   no violation of any rule of that table.
 
-Since the cells and signal wires are unchanged, so are the extracted
-parasitics and every timing, clock, area and hold-buffer figure of runs
-70 and 71; section 5 gives the sign-off of the result.
+The cells and signal wires are unchanged; the layout flow's own SPEF
+differs from the tag's on a few nets near the ring (118 lines, in the
+third or fourth digit of a capacitance). Section 5 gives the sign-off of
+the result, whose figures equal those of runs 70 and 71.
 
 5 Sign-off of the new ring
 ==========================
