@@ -258,8 +258,3 @@ wider than 5.0 um, so the sign-off did not show the breaks.
   chip's drc passed 4 of 4 items, the project's deck among them, and its
   timing, area and hold-buffer figures are those of section 5. The kit's
   extra DRC rules were not run again on the new chip GDS.
-- A first change, with 14 um sides 4 um off the core (commit b970a19),
-  moved TopMetal1 by 1 um, and the chip's placement and tree came out
-  different. Its ``make signoff`` failed the chip-wide skew check at 0.700
-  ns (slow, ``scan_shift``); it was not kept (runs/core_ring_2_1.rst,
-  section 3).

@@ -52,7 +52,7 @@ CASES = [
      [(0, 0, 15, 200), (18, 80, 33, 131)]),
     ("two wide level lines 3.0 apart, run 200", 1,
      [(0, 0, 200, 15), (0, 18, 200, 33)]),
-    ("the core ring's level sides, 14.0 wide and 5.0 apart", 0,
+    ("two 14.0 um level lines 5.0 apart, run 200", 0,
      [(0, 0, 200, 14), (0, 19, 200, 33)]),
     ("a wide line beside fill 1.0 away", 0,
      [(0, 0, 15, 200), ("fill", 16, 0, 31, 200)]),

@@ -228,8 +228,8 @@ reason = "scan_en is 0 in func, so the scan inputs reach no register"
 
 # The kit's extra rules take over an hour on this die, and a release of over
 # 10,000 cells leaves them out as well; the main rules and density all run.
-# The project's own deck adds the kit's recommended rule TM2.bR, TopMetal2
-# space beside wide lines, as the design rules state it
+# The project's own deck checks TM2.bR, TopMetal2 space beside wide lines,
+# as the design rules state it, where the kit's deck misses two wide lines
 [decks]
 extra_rules = false
 own = ["signoff/decks/topmetal2_wide_space.drc"]

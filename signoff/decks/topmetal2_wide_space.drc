@@ -4,10 +4,10 @@
 #
 # The SG13G2 design rules recommend (rule TM2.bR) that two TopMetal2 shapes
 # stand at least 5.0 um apart where one of them is wider than 5.0 um and the
-# two run side by side for more than 50.0 um. The kit's deck checks it only
-# with its recommended rules, which the sign-off's run of that deck leaves
-# out, so the chip's sign-off configuration runs this script as one of its
-# own decks (decks.own), with $input, $top_cell and $report set. By hand:
+# two run side by side for more than 50.0 um. The kit's deck runs TM2.bR in
+# the sign-off but flags no two lines that are both wider than 5.0 um, so the
+# chip's sign-off configuration runs this script as one of its own decks
+# (decks.own), with $input, $top_cell and $report set. By hand:
 #
 #   klayout -b -r signoff/decks/topmetal2_wide_space.drc \
 #       -rd input=GDS -rd top_cell=TOP -rd report=REPORT.lyrdb
